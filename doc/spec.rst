@@ -1,0 +1,477 @@
+Ossa-SIMT specification
+=======================
+
+Ossa-SIMT is one warp execution slice of a GPU shader core. It holds eight resident warps of 32 threads,
+issues one warp instruction at a time to four lanes, and keeps each warp's 32 registers in a four-bank
+register file built from SRAM macros. The GPU carries 48 shader cores of four slices each, so the block is
+built once, as a flat ASAP7 block at 800 MHz, and placed 192 times. The warp scheduling, branch divergence and
+operand delivery follow the article "NVIDIA GPU Microarchitecture from Tesla to Blackwell, Vol. 2", sections
+1.3 "Scheduling" and 1.5 "Register File".
+
+The ports and the ring registers are specified in the Ossa-SIMT interface document. This document gives the
+instruction set, the behaviour of warps and the pipeline that produces it, the memories, clocks and modes, and
+the floorplan. The block is flat: it has one sign-off level and no hardened partition, so flat timing across a
+hierarchy does not apply to it.
+
+Overview
+--------
+
+The front end delivers decoded instructions for each warp. Each warp has a two-entry instruction buffer. Once
+a cycle the warp scheduler picks the oldest warp whose head instruction is ready and issues it into one of
+three collector units. The collector unit reads the source registers row by row from the four register banks
+and dispatches each row either to the lanes (FP32 and integer work) or to the memory and branch port (loads,
+stores and branch conditions). Lane results return through the writeback, which merges them into the
+destination register under the active mask. Loads leave through the load-store port and their returns are
+merged the same way. Branches, SYNC and EXIT act on a reconvergence stack per warp and answer the front end
+with redirects and completions.
+
+A warp register is 32 threads of 32 bits, that is eight rows of 128 bits (four threads a row). Row k holds
+threads 4k to 4k+3, thread 4k+j in bits 32j+31 to 32j.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``warp_scheduler``
+     - Warp state, instruction buffers (2 x 64 bits per warp), scoreboard (8 x 32 pending bits), oldest-ready
+       selection by an 8 x 8 age matrix, issue rules.
+   * - ``branch_unit``
+     - Reconvergence stack per warp (top entry in flops, seven entries in ``stack_ram``), launch, BRA, SYNC
+       and EXIT, redirect and completion queues.
+   * - ``operand_collector``
+     - Three collector units of three operand slots, each slot with two 128-bit row buffers; the lanes port
+       and the memory and branch port.
+   * - ``bank_arbiter``
+     - One per bank. Grants one access a cycle and drives the macro pins in the grant cycle.
+   * - ``register_file``
+     - Four banks of two ``rf_ram`` each, a read bus per bank.
+   * - ``lane``
+     - ``LANES`` copies, each an FP32 ``fma_unit`` and a 32-bit ``int_unit`` of four stages.
+   * - ``writeback``
+     - Lane result queue and load return path, merge under the active mask, read-merge-write of partial
+       rows, scoreboard clear.
+   * - ``lsu_port``
+     - Load table of eight entries, request register at the east edge, return queue.
+   * - ``ring_node``
+     - Ring shift register, configuration and status, counter snapshot, on ``ring_clk``.
+   * - leaf wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``rf_ram``, ``stack_ram``.
+
+Instruction encoding
+--------------------
+
+An instruction is 64 bits. Fields that an operation does not use are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:58
+     - ``opcode``
+     - Operation (table below).
+   * - 57:42
+     - ``pc``
+     - The instruction's own word PC.
+   * - 41:37
+     - ``dst``
+     - Destination register.
+   * - 36:32
+     - ``src_a``
+     - Source A: operand A, the address of LD and ST, the condition of BRA.
+   * - 31:27
+     - ``src_b``
+     - Source B when ``b_mode`` is 0: operand B, the data of ST.
+   * - 26:22
+     - ``src_c``
+     - Source C: the addend of FFMA.
+   * - 21:20
+     - ``b_mode``
+     - Operand B: 0 register ``src_b``; 1 immediate; 2 immediate plus thread index; 3 immediate plus
+       32 x warp plus thread index.
+   * - 19:16
+     - reserved
+     - Zero.
+   * - 15:0
+     - ``imm``
+     - Immediate, sign-extended to 32 bits.
+   * - 31:16
+     - ``target``
+     - BRA only: word PC of the taken path.
+   * - 15:0
+     - ``reconv``
+     - BRA and SYNC: reconvergence word PC.
+
+The thread index is 0 to 31 (thread t of the warp), and the warp is the issuing warp's number. So
+``IADD r1, r0, imm=0, b_mode=3`` with ``r0`` zero gives each thread its global thread number.
+
+.. list-table:: Operations
+   :header-rows: 1
+   :widths: 10 10 12 68
+
+   * - Opcode
+     - Name
+     - Sources
+     - Result or action (per active thread)
+   * - 0x00
+     - FFMA
+     - A, B, C
+     - ``d = fma(a, b, c)``
+   * - 0x01
+     - FMUL
+     - A, B
+     - ``d = fma(a, b, -0.0)``
+   * - 0x02
+     - FADD
+     - A, B
+     - ``d = fma(a, +1.0, b)``
+   * - 0x08
+     - IADD
+     - A, B
+     - ``d = a + b`` modulo 2^32
+   * - 0x09
+     - ISUB
+     - A, B
+     - ``d = a - b``
+   * - 0x0A
+     - AND
+     - A, B
+     - ``d = a & b``
+   * - 0x0B
+     - OR
+     - A, B
+     - ``d = a | b``
+   * - 0x0C
+     - XOR
+     - A, B
+     - ``d = a ^ b``
+   * - 0x0D
+     - SHL
+     - A, B
+     - ``d = a << b[4:0]``
+   * - 0x0E
+     - SHR
+     - A, B
+     - ``d = a >> b[4:0]``, logical
+   * - 0x0F
+     - SAR
+     - A, B
+     - ``d = a >> b[4:0]``, arithmetic
+   * - 0x10
+     - SEQ
+     - A, B
+     - ``d = (a == b)``, 1 or 0
+   * - 0x11
+     - SNE
+     - A, B
+     - ``d = (a != b)``
+   * - 0x12
+     - SLT
+     - A, B
+     - ``d = (a < b)``, signed
+   * - 0x13
+     - SLE
+     - A, B
+     - ``d = (a <= b)``, signed
+   * - 0x14
+     - SLTU
+     - A, B
+     - ``d = (a < b)``, unsigned
+   * - 0x15
+     - SLEU
+     - A, B
+     - ``d = (a <= b)``, unsigned
+   * - 0x18
+     - MIN
+     - A, B
+     - signed minimum
+   * - 0x19
+     - MAX
+     - A, B
+     - signed maximum
+   * - 0x1A
+     - MINU
+     - A, B
+     - unsigned minimum
+   * - 0x1B
+     - MAXU
+     - A, B
+     - unsigned maximum
+   * - 0x20
+     - LD
+     - A
+     - ``d = mem[a]``
+   * - 0x21
+     - ST
+     - A, B
+     - ``mem[a] = b``
+   * - 0x30
+     - BRA
+     - A
+     - Branch to ``target`` where ``a != 0``, else fall through to ``pc + 1``; reconverge at ``reconv``.
+   * - 0x31
+     - SYNC
+     - none
+     - End of a path; continue at ``reconv`` (see Branches and the stack).
+   * - 0x32
+     - EXIT
+     - none
+     - The active threads end.
+
+Opcodes 0x00 to 0x1F are lane operations, and the other lane opcodes in that range are reserved and write 0.
+Opcodes 0x20 to 0x2F and 0x30 to 0x3F that the table does not list are reserved, and the front end never sends
+them. A source is read only where the table lists it, so the scoreboard checks only those registers, and B is
+read from the register file only when ``b_mode`` is 0.
+
+Floating point
+~~~~~~~~~~~~~~
+
+``fma`` is the IEEE 754 binary32 fused multiply-add with a single rounding, round to nearest, ties to even.
+Subnormal inputs and results are kept. Overflow gives an infinity. Every NaN result, whether from a NaN input
+or an invalid operation (an infinity times zero, or infinities of opposite sign added), is written as
+0x7FFFFFFF. The sign of a zero result follows IEEE 754: an exact zero from operands of opposite sign is +0, and
+a result that rounds to zero keeps the sign of the exact value. Because FMUL adds -0.0, -2.0 x +0.0 gives
+-0.0, and because FADD multiplies by +1.0, (-0.0) + (-0.0) gives -0.0, as IEEE 754 multiplication and
+addition do.
+
+Branches and the stack
+----------------------
+
+Each warp has a reconvergence stack of at most eight entries. An entry holds a 32-bit thread mask, a 16-bit
+PC and a 16-bit reconvergence PC. The top entry's mask is the warp's active mask. Only active threads read,
+write, load, store and branch. A launch sets the stack to one entry: the launch mask, the start PC and the
+reconvergence PC 0xFFFF, which no SYNC names.
+
+BRA (target T, reconvergence R) reads its condition register for the active threads. The taken threads are
+the active threads whose condition is non-zero.
+
+* Uniform branch (all active threads taken, or none): the block redirects to T or to ``pc + 1`` and leaves the
+  stack as it is.
+* Divergent branch, top reconvergence PC differs from R: the top entry becomes the reconvergence entry (the
+  whole active mask, PC R, its old reconvergence PC). Then the not-taken path (``pc + 1``) and then the taken
+  path (T) are pushed, each with reconvergence PC R, but a path whose PC equals R is not pushed, since its
+  threads simply wait in the reconvergence entry.
+* Divergent branch, top reconvergence PC equals R: the top entry is already a path of a region that
+  reconverges at R, and the entry for R below it already holds all the threads. No new reconvergence entry is
+  made. The paths whose PC is not R replace the top entry: one path replaces it, two replace it and push one
+  more (not-taken in place of the top, taken pushed). A loop whose threads leave at different iterations
+  therefore keeps a constant depth.
+
+After a divergent branch the block redirects to the PC of the new top entry. A branch that would take the stack
+beyond eight entries changes nothing, sets the warp's error bit and stops the warp (Ossa-SIMT interface,
+Instructions and redirects).
+
+SYNC (reconvergence R) marks the end of a path. If the top entry's reconvergence PC equals R, the top entry is
+popped and the block redirects to the PC of the new top entry, which becomes active with its mask. Otherwise
+(the end of a path of a uniform branch) the block redirects to R and the stack is unchanged. Every pop
+therefore removes an entry that a divergent branch pushed or rewrote.
+
+EXIT removes the active threads from the top entry and from every stored entry (one masked write of the stack
+memory a cycle). Entries whose mask becomes empty are then popped until an entry with a thread is on top, and
+the block redirects to its PC. When no entry remains, the warp completes once its work has landed. A warp
+whose threads all leave inside a divergent region therefore completes at its last EXIT.
+
+Pipeline
+--------
+
+Cycle numbers count from the issue cycle I. Every unit boundary is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - I
+     - The scheduler selects the oldest ready warp, marks the destination pending and loads a collector unit,
+       with the top-of-stack mask.
+   * - I+1
+     - The collector unit's slots load their first row requests into registers.
+   * - I+2
+     - The bank arbiters grant, and drive address, chip enable, write enable and data into the macros.
+   * - I+3
+     - The macro output (about 220 ps) drives the bank read bus. Row k dispatches into the lane input
+       registers if every slot has it on a bus or in a buffer; otherwise it waits in the slots' buffers.
+       Inactive threads keep their old operands.
+   * - I+4 to I+7
+     - The four lane stages (FMA and integer alike, so results leave in order).
+   * - I+8
+     - The result row enters the writeback queue.
+   * - I+9
+     - Writeback grant and macro write of row 0.
+
+Issue to the first row written is 9 cycles for a full row and 10 for a partial row (an old-row read at I+9
+and the merged write at I+10), against the limit of 12. The scoreboard bit clears when the last row is
+written, so a dependent instruction issues 17 cycles after its producer at the earliest.
+
+Rows with no active thread are neither read, dispatched, requested nor written. A row whose four threads are
+all active is a full row, one with some active is a partial row.
+
+Operand collection
+~~~~~~~~~~~~~~~~~~
+
+A collector unit holds one instruction: warp, operation, registers, immediate, PC and mask. Each slot that
+reads a register requests its rows in ascending order of the non-empty rows. A slot holds at most two rows that
+were granted and not yet dispatched, counted from registers: a request is made only while fewer than two such
+rows are held. Because a row dispatches in the cycle after its grant, the request loop is two cycles long and
+the two buffers sustain one row a cycle. The buffers fill only while another slot of the same unit waits on a
+busy bank.
+
+Two ports dispatch rows: the lanes port (lane operations) and the memory and branch port (LD, ST and BRA).
+Each port serves its collector units in issue order, one row a cycle. A lane row is dispatched only when the
+writeback has a queue entry for it, counting the rows in the four lane stages. A partial lane row is followed
+by one free cycle of the lanes port, so the writeback's read and merged write keep pace. The memory and branch
+port sends each row of a LD or ST to the request register, and each row of a BRA condition to the branch
+unit, which collects the taken mask.
+
+SYNC and EXIT read nothing. They go from the scheduler straight to the branch unit.
+
+Register banks
+~~~~~~~~~~~~~~
+
+Register r of warp w lies in bank (r + w) mod 4, at row address {w, r >> 2, row} (9 bits, the top bit choosing
+one of the bank's two macros). Each bank grants one access a cycle, with this priority:
+
+1. the write half of a read-merge-write pair whose read was granted in the previous cycle;
+2. the lane writeback (a full-row write or an old-row read);
+3. the load return path (a full-row write or an old-row read);
+4. operand reads, by the issue order of their collector units, and slots A, B, C within a unit.
+
+A partial row is written as a pair: the old row is read in one cycle and the merged row (new words for active
+threads, old words for the rest) is written in the next. The macros have no write mask, so this costs one
+extra bank cycle. Load returns take the same path, with the row's mask from the load table.
+
+Issue rules
+~~~~~~~~~~~
+
+The head instruction of a warp issues when all of these hold:
+
+* the warp is running, enabled and not stopped, and has no lane instruction with a row not yet written;
+* its source registers and its destination are not pending in the scoreboard;
+* its destination is not a source register that a collector slot of the same warp still has to read;
+* for LD, ST and BRA, a collector unit is free, and for LD also a load-table entry;
+* for a lane operation, a collector unit is free and the lanes port will be free for its first row by I+3
+  (the scheduler keeps the lanes port's reservation, counting one cycle for each full row and two for each
+  partial row of the instructions already issued);
+* for a lane operation, none of its source registers lies in the destination bank of the previous lane
+  instruction, unless the instruction has waited 16 cycles at the head of its buffer;
+* for SYNC and EXIT, the branch unit can take it.
+
+Among the warps whose head instruction can issue, the oldest is chosen: a warp's age is the time at which its
+current head instruction reached the head of its buffer, kept in an 8 x 8 age matrix. One instruction issues
+a cycle at most.
+
+The destination-bank rule keeps a lane instruction's operand reads away from the bank that the previous lane
+instruction is writing in the same cycles. Without it, writeback priority would hold the reads for up to seven
+cycles while the lanes port waits.
+
+Throughput
+~~~~~~~~~~
+
+At four lanes a full warp instruction occupies a dispatch port for eight cycles. The lanes port carries the
+lane operations (about 70% of the mix) and the memory and branch port the loads, stores and branch conditions,
+so the two overlap. The sustained mixed workload must average at most 10 cycles per warp instruction. The
+testbench measures ``cycles_per_instruction`` as the cycles from the first accepted instruction to the last
+completion, over the number of warp instructions accepted.
+
+The workload program keeps all eight warps busy for at least 4,000 warp instructions: about 40% FP32 (half of it
+FFMA), 30% integer, 12% loads, 6% stores and 8% branches with SYNC, at least a quarter of the branches
+divergent, and load latencies of 24 to 64 cycles with returns out of order. Register numbers are allocated as
+a bank-aware compiler would, with two sources in one bank in one instruction of eight.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Memory
+     - Macro
+     - Organisation
+   * - Register bank b (0 to 3)
+     - two ``fakeram_256x128`` (16.72 x 84 um) behind ``rf_ram``
+     - 512 rows of 128 bits; row address {w, r >> 2, row}.
+   * - Reconvergence stack
+     - one ``fakeregfile_64x64`` (8.36 x 28 um) behind ``stack_ram``
+     - word {w, level}, 64 bits: mask, PC, reconvergence PC; read and write ports on ``clk``; bit mask on
+       writes.
+
+The shipped model of the register file macro ORs write data into the array, and the shipped model of the
+stack macro has other ports than its LEF, so the project carries its own simulation models of both macros at
+their LEF pins. The macros come with typical Liberty only, so every timing and power figure that rests on them
+is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (1.25 ns) and ``ring_clk`` (10 ns) are unrelated. The ring configuration reaches ``clk`` through
+two-flop synchronizers, one for each warp enable bit, and the error bits reach ``ring_clk`` the same way. The
+counters reach the ring by a toggle handshake: the ring side toggles a request, the core side copies both
+counters into a snapshot register and toggles its acknowledge, and the ring side copies the snapshot when the
+synchronized acknowledge equals its request, then toggles again. The snapshot is stable whenever the ring side
+copies it. After a reset of either side alone the two toggles differ or agree, and in both cases the loop
+resumes within a few cycles.
+
+Each reset input passes through its own two-flop synchronizer (``reset_sync``) and then resets its domain's
+flops synchronously. No flop has an asynchronous reset. What each reset alone does, and what the first cycle
+after it accepts, is in the Ossa-SIMT interface, section Resets.
+
+The modes are ``func`` (both clocks at their periods, ``scan_en`` low) and ``shift`` (scan shift, ``clk`` and
+``ring_clk`` at 10 ns, ``scan_en`` high). The functional ports keep their budgets in ``shift``, and the scan
+ports carry no function in ``func``.
+
+Scan
+~~~~
+
+Every flop is a scan flop. The kit's scan flop has only an inverted output, so each chain inverts between its
+flops. There are 16 chains on ``clk`` and one on ``ring_clk``, balanced within one flop, on ``scan_in[16:0]``
+and ``scan_out[16:0]``. They are stitched by location after global placement, and no chain ends on the first
+stage of a synchronizer. ``scan_en`` drives every clock gate's test enable, so all flops are clocked during
+shift. In the RTL the scan outputs are tied low.
+
+Clock gating
+~~~~~~~~~~~~
+
+At least 90% of the flops sit behind clock gates in the RTL. There is a coarse gate for each lane, collector
+unit and queue, and fine gates for each row buffer and lane input register per 32-bit thread word, each
+instruction buffer entry, each warp's top-of-stack entry and scoreboard row, each pipeline register group and
+the ring shift register. Gate enables come straight from flops.
+
+Sizing
+------
+
+The lane count ``LANES`` is 4. A lane takes one thread word a cycle, so four lanes take one 128-bit row a
+cycle, which is what a register bank delivers to one slot. Two lanes would need 16 cycles per warp
+instruction, which misses the throughput target, and eight lanes would idle half the time, since a single-port
+bank gives each source one row a cycle. The first synthesis counted the cells (runs/ records the figure).
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5:1. Its core is sized for a starting utilization of 54%: the scan-inserted
+netlist's cell area plus the macros' area, over the core area. The die is fixed at RTL freeze from the
+measured netlist.
+
+The eight register macros stand upright in one row flush with the north edge of the core, in four bank pairs
+from west to east. The two macros of a pair face each other (the west one mirrored, MY) across a 15 um channel
+that holds the bank's arbiter, address mux and read mux, so the grant reaches the pins within the channel. A
+channel of 14 um or more keeps its rows long enough for taps. Pairs are 2 um apart, and the load-store port
+takes a column on the east side. The logic fills the band below the macro row: the scheduler, branch unit and
+``stack_ram`` at its top centre, where the front-end pins reach them over the macros on M5 to M7, the collector
+below the middle of the macro row where the four bank read buses meet, the lanes below and beside it, the
+writeback between the lanes and the bank channels, the load-store port along the east edge and the ring node
+on the west edge.
+
+A keep-out of 15 x 15 um, centred 40% along the south edge and 20 um inside it, is reserved for the core's
+thermal sensor and process monitor. It gets a hard placement blockage and routing blockages on M1 to M5, so the
+grid's lower layers stop around it and signals cross it on M6 and M7.
+
+Signals route on M1 to M7, and M8 and M9 carry only the supply. The grid has followpins on M1 and M2, straps
+on M5 and M6 over the logic and the macros (reaching the macros' M4 pins), and a mesh on M8 and M9 that
+carries the block's supply pins. Front-end pins are on the north edge, load-store pins on the east edge, ring,
+scan, clock and reset pins on the west edge.
