@@ -247,28 +247,35 @@ write, load, store and branch. A launch sets the stack to one entry: the launch 
 reconvergence PC 0xFFFF, which no SYNC names.
 
 BRA (target T, reconvergence R) reads its condition register for the active threads. The taken threads are
-the active threads whose condition is non-zero.
+the active threads whose condition is non-zero. A path is a set of threads with the PC at which they continue:
+the taken path (T) and the not-taken path (``pc + 1``).
 
-* Uniform branch (all active threads taken, or none): the block redirects to T or to ``pc + 1`` and leaves the
-  stack as it is.
+A path whose PC equals the reconvergence PC of the region it belongs to has arrived: its threads wait in the
+reconvergence entry below, which already holds them, so the path is not kept. If no path of the top entry is
+left, the top entry is popped. The rules below apply this to every branch.
+
+* Uniform branch (all active threads taken, or none), path PC P: if P equals the top entry's reconvergence PC,
+  the top entry is popped. Otherwise the stack is unchanged. The block redirects to P, or after a pop to the PC
+  of the new top entry.
 * Divergent branch, top reconvergence PC differs from R: the top entry becomes the reconvergence entry (the
-  whole active mask, PC R, its old reconvergence PC). Then the not-taken path (``pc + 1``) and then the taken
-  path (T) are pushed, each with reconvergence PC R, but a path whose PC equals R is not pushed, since its
-  threads simply wait in the reconvergence entry.
-* Divergent branch, top reconvergence PC equals R: the top entry is already a path of a region that
-  reconverges at R, and the entry for R below it already holds all the threads. No new reconvergence entry is
-  made. The paths whose PC is not R replace the top entry: one path replaces it, two replace it and push one
-  more (not-taken in place of the top, taken pushed). A loop whose threads leave at different iterations
-  therefore keeps a constant depth.
+  whole active mask, PC R, its old reconvergence PC). Then the not-taken path and the taken path are pushed in
+  that order, each with reconvergence PC R, leaving out a path whose PC equals R.
+* Divergent branch, top reconvergence PC equals R: the top entry is already a path of the region that
+  reconverges at R, and the entry for R below it holds all its threads. No new reconvergence entry is made.
+  The paths whose PC is not R take the place of the top entry: one path replaces it, and two replace it and
+  push one more (not-taken in place of the top, taken pushed on it).
 
-After a divergent branch the block redirects to the PC of the new top entry. A branch that would take the stack
-beyond eight entries changes nothing, sets the warp's error bit and stops the warp (Ossa-SIMT interface,
-Instructions and redirects).
+After a divergent branch the block redirects to the PC of the new top entry. A loop whose closing branch
+reconverges at the instruction after it (``R = pc + 1``) therefore keeps a constant depth however many
+iterations its threads leave at, and the last group to leave pops its entry and rejoins the others at R. A
+branch that would take the stack beyond eight entries changes nothing, sets the warp's error bit and stops the
+warp (Ossa-SIMT interface, Instructions and redirects).
 
 SYNC (reconvergence R) marks the end of a path. If the top entry's reconvergence PC equals R, the top entry is
 popped and the block redirects to the PC of the new top entry, which becomes active with its mask. Otherwise
 (the end of a path of a uniform branch) the block redirects to R and the stack is unchanged. Every pop
-therefore removes an entry that a divergent branch pushed or rewrote.
+therefore removes an entry that a divergent branch pushed or rewrote. The reconvergence PC is the first
+instruction after its region, so a program never places a SYNC at its own reconvergence PC.
 
 EXIT removes the active threads from the top entry and from every stored entry (one masked write of the stack
 memory a cycle). Entries whose mask becomes empty are then popped until an entry with a thread is on top, and
