@@ -547,6 +547,8 @@ def case_partial_alt():
 # divergence
 
 DIVERGENCE_OUT = 256
+ARRIVAL_TABLES = 0
+ARRIVAL_OUT = 5120
 
 
 def signature_nest(asm, sig, cond, pointer, level, depth):
@@ -563,6 +565,168 @@ def signature_nest(asm, sig, cond, pointer, level, depth):
                         asm.shl(sig, sig, imm(1)))
     if_else(asm, cond, path(1), path(2))
     asm.iadd(sig, sig, imm(5 + level))
+
+
+def rank_nest(asm, rank, cond, acc, pointer, levels):
+    """Unless branches on rank = thread / 4, storing at every level. A group with a thread of every rank
+    goes one entry deeper at each level, so an entry left behind before the nest overflows in it."""
+    hold_back(asm, rank, cond, levels, lambda: store_next(asm, pointer, acc),
+              lambda level: (asm.iadd(acc, acc, imm(1 + level)), store_next(asm, pointer, acc)))
+
+
+def head_loop(asm, count, stay, acc, mark):
+    """count passes (at least one), closed by a branch to the head that reconverges at the next
+    instruction, so the exit path has no SYNC."""
+    head = asm.label(asm.fresh('head'))
+    asm.iadd(acc, acc, imm(mark))
+    asm.xor(acc, acc, count)
+    asm.iadd(count, count, imm(-1))
+    asm.sne(stay, count, imm(0))
+    after = asm.fresh('after')
+    asm.bra(stay, head, after)
+    asm.label(after)
+
+
+def break_region(asm, odd, even, acc, pointer, in_taken):
+    """If/else on the odd threads where one path leaves early by a branch to the join. The branch is
+    uniform because its condition holds for every thread of that path."""
+    join = asm.fresh('join')
+    taken = asm.fresh('then')
+    asm.xor(even, odd, imm(1))
+    asm.bra(odd, taken, join)
+
+    asm.iadd(acc, acc, imm(0x20))
+    store_next(asm, pointer, acc)
+    if not in_taken:
+        asm.bra(even, join, join)
+        asm.iadd(acc, acc, imm(0x700))
+        store_next(asm, pointer, acc)
+    asm.sync(join)
+
+    asm.label(taken)
+    asm.iadd(acc, acc, imm(0x10))
+    store_next(asm, pointer, acc)
+    if in_taken:
+        asm.bra(odd, join, join)
+        asm.iadd(acc, acc, imm(0x700))
+        store_next(asm, pointer, acc)
+    asm.sync(join)
+    asm.label(join)
+
+
+def loop_passes(thread, warp):
+    """Passes of the loops that close with a branch to their head. The last group to leave has a thread
+    of every rank."""
+    if warp == 0:
+        return 8 if thread & 3 == 3 else 1 + (thread // 4 + 3 * (thread & 3)) % 7
+    if thread & 1:
+        return 7 if thread & 2 else 1 + (thread >> 2) % 6
+    return 6 if not thread & 2 else 1 + 3 * (thread >> 2) % 5
+
+
+def break_passes(thread):
+    """Passes and break pass (0 for none) of the loop with breaks. Only the threads with thread % 4 = 1
+    are left at pass 5, and they all break there."""
+    rank = thread >> 2
+    return {0: (1 + rank % 4, 0), 1: (8, 5), 2: (4, 2 + rank % 2), 3: (2 + rank % 3, 0)}[thread & 3]
+
+
+def arrival_launches(case):
+    """Second launches of warps 0 to 4: paths that reach their region's reconvergence PC by a branch."""
+    tables = {0: ARRIVAL_TABLES, 1: ARRIVAL_TABLES + 32}
+    for warp, base in tables.items():
+        case.fill(base, [loop_passes(thread, warp) for thread in range(32)])
+    case.fill(ARRIVAL_TABLES + 64, [break_passes(thread)[0] for thread in range(32)])
+    case.fill(ARRIVAL_TABLES + 96, [break_passes(thread)[1] for thread in range(32)])
+    count, stay, acc, rank, cond, pointer, address = 3, 4, 5, 6, 7, 8, 9
+
+    def prologue(asm):
+        thread_pointer(asm, pointer, ARRIVAL_OUT)
+        asm.clear(acc)
+        asm.iadd(acc, acc, gid(0x900))
+        thread_index(asm, rank)
+        asm.shr(rank, rank, imm(2))
+
+    # warp 0: a loop at top level, then the whole warp at its reconvergence PC
+    asm = case.code()
+    start = asm.here()
+    prologue(asm)
+    thread_pointer(asm, address, tables[0], per_warp=False)
+    asm.ld(count, address)
+    head_loop(asm, count, stay, acc, 0x10)
+    asm.xor(acc, acc, imm(0x5A5))
+    store_next(asm, pointer, acc)
+    rank_nest(asm, rank, cond, acc, pointer, 7)
+    store_next(asm, pointer, acc)
+    asm.exit()
+    case.place(asm)
+    case.launch(0, start, depth=8)
+
+    # warp 1: the same loop in both paths of an if/else, with other passes
+    asm = case.code()
+    start = asm.here()
+    prologue(asm)
+    thread_pointer(asm, address, tables[1], per_warp=False)
+    asm.ld(count, address)
+
+    def path(mark):
+        def body():
+            head_loop(asm, count, stay, acc, mark)
+            asm.xor(acc, acc, imm(mark << 4))
+            store_next(asm, pointer, acc)
+            rank_nest(asm, rank, cond, acc, pointer, 5)
+        return body
+    thread_bit(asm, cond, 0)
+    if_else(asm, cond, path(0x20), path(0x30))
+    asm.iadd(acc, acc, imm(13))
+    store_next(asm, pointer, acc)
+    asm.exit()
+    case.place(asm)
+    case.launch(1, start, depth=8)
+
+    # warps 2 and 3: a break from the path that runs first, and from the one that runs second
+    for warp, in_taken in ((2, True), (3, False)):
+        asm = case.code()
+        start = asm.here()
+        prologue(asm)
+        thread_bit(asm, cond, 0)
+        break_region(asm, cond, stay, acc, pointer, in_taken)
+        asm.xor(acc, acc, imm(0x5A5))
+        store_next(asm, pointer, acc)
+        rank_nest(asm, rank, cond, acc, pointer, 7)
+        store_next(asm, pointer, acc)
+        asm.exit()
+        case.place(asm)
+        case.launch(warp, start, depth=8)
+
+    # warp 4: a loop with a break, taken by some threads at passes 2 and 3 and by all that are left at pass 5
+    asm = case.code()
+    start = asm.here()
+    limit, stop, passes, leave = 10, 11, 12, 13
+    prologue(asm)
+    thread_pointer(asm, address, ARRIVAL_TABLES + 64, per_warp=False)
+    asm.ld(limit, address)
+    asm.iadd(address, address, imm(4 * 32))
+    asm.ld(stop, address)
+    asm.clear(passes)
+    head = asm.label(asm.fresh('head'))
+    after = asm.fresh('after')
+    asm.iadd(passes, passes, imm(1))
+    asm.iadd(acc, acc, imm(0x40))
+    asm.xor(acc, acc, passes)
+    asm.seq(leave, passes, stop)
+    asm.bra(leave, after, after)
+    asm.iadd(acc, acc, imm(3))
+    asm.slt(stay, passes, limit)
+    asm.bra(stay, head, after)
+    asm.label(after)
+    asm.xor(acc, acc, imm(0x5A5))
+    store_next(asm, pointer, acc)
+    rank_nest(asm, rank, cond, acc, pointer, 7)
+    store_next(asm, pointer, acc)
+    asm.exit()
+    case.place(asm)
+    case.launch(4, start, depth=8)
 
 
 def case_divergence():
@@ -762,7 +926,10 @@ def case_divergence():
     case.place(asm)
     case.launch(7, start, depth=8)
 
+    arrival_launches(case)
     case.notes.append('warp 5 stops on a stack overflow after two stores and never completes')
+    case.notes.append('warps 0 to 4 run again with loops and breaks whose paths arrive at their '
+                      'reconvergence PC, each followed by eight entries')
     return case
 
 

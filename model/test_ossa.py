@@ -357,20 +357,267 @@ def test_exit_inside_region_completes():
     assert record.instructions == 4 + 3 and record.overflow_pc is None and record.max_depth == 3
 
 
-def test_loop_reconverging_at_fall_through_keeps_depth():
+def replay(asm, mask=ossa.ALL_THREADS):
+    """The warp replay of one launch of warp 0, checked against the scalar executor."""
+    record, trace = trace_of(asm, mask)
+    machine = run(asm, [Launch(0, 0, mask)])
+    assert trace.memory == machine.memory
+    return record, trace.memory
+
+
+def odd_and_address(asm):
+    asm.clear(0)
+    asm.iadd(1, 0, tid(0))
+    asm.and_(2, 1, imm(1))
+    asm.shl(5, 1, imm(2))
+    asm.clear(6)
+
+
+def test_break_from_first_path_pops():
+    asm = Assembler(0)
+    odd_and_address(asm)
+    asm.bra(2, 'then', 'join')
+    asm.iadd(6, 6, imm(10))
+    asm.sync('join')
+    asm.label('then')
+    asm.iadd(6, 6, imm(20))
+    asm.bra(2, 'join', 'join')
+    asm.iadd(6, 6, imm(1000))
+    asm.sync('join')
+    asm.label('join')
+    asm.iadd(6, 6, imm(1))
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+
+    # 6 to the branch, 2 odd, 2 even, 3 together
+    assert record.instructions == 13 and record.max_depth == 3
+    assert record.branches == 2 and record.divergent == 1
+    assert memory[:4] == [11, 21, 11, 21]
+
+
+def test_break_from_second_path_pops():
+    asm = Assembler(0)
+    odd_and_address(asm)
+    asm.bra(2, 'then', 'join')
+    asm.iadd(6, 6, imm(10))
+    asm.xor(7, 2, imm(1))
+    asm.bra(7, 'join', 'join')
+    asm.iadd(6, 6, imm(1000))
+    asm.sync('join')
+    asm.label('then')
+    asm.iadd(6, 6, imm(20))
+    asm.sync('join')
+    asm.label('join')
+    asm.iadd(6, 6, imm(1))
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+
+    # 6 to the branch, 2 odd, 3 even, 3 together
+    assert record.instructions == 14 and record.max_depth == 3
+    assert memory[:4] == [11, 21, 11, 21]
+
+
+def test_uniform_branch_elsewhere_keeps_entry():
+    asm = Assembler(0)
+    odd_and_address(asm)
+    asm.clear(3)
+    asm.iadd(3, 3, imm(1))
+    asm.bra(2, 'then', 'join')
+    asm.iadd(6, 6, imm(10))
+    asm.sync('join')
+    asm.label('then')
+    asm.bra(3, 'skip', 'join')
+    asm.iadd(6, 6, imm(1000))
+    asm.label('skip')
+    asm.iadd(6, 6, imm(20))
+    asm.sync('join')
+    asm.label('join')
+    asm.iadd(6, 6, imm(1))
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+    assert record.instructions == 8 + 3 + 2 + 3 and record.max_depth == 3
+    assert memory[:4] == [11, 21, 11, 21]
+
+
+def test_uniform_branch_cannot_pop_launch_entry():
+    asm = Assembler(0)
+    asm.clear(0)
+    asm.iadd(1, 0, imm(1))
+    asm.bra(1, ossa.LAUNCH_RECONV, ossa.LAUNCH_RECONV)
+    raises(lambda: trace_of(asm), 'pops the launch entry')
+
+
+def test_one_path_at_reconvergence_is_not_pushed():
+    asm = Assembler(0)
+    odd_and_address(asm)
+    asm.bra(2, 'join', 'join')
+    asm.iadd(6, 6, imm(10))
+    asm.sync('join')
+    asm.label('join')
+    asm.iadd(6, 6, imm(1))
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+    assert record.instructions == 11 and record.max_depth == 2 and record.divergent == 1
+    assert memory[:4] == [11, 1, 11, 1]
+
+
+def test_nested_path_at_reconvergence_leaves_other_in_place():
+    asm = Assembler(0)
+    odd_and_address(asm)
+    asm.and_(3, 1, imm(2))
+    asm.bra(2, 'then', 'join')
+    asm.iadd(6, 6, imm(10))
+    asm.sync('join')
+    asm.label('then')
+    asm.iadd(6, 6, imm(20))
+    asm.bra(3, 'join', 'join')
+    asm.iadd(6, 6, imm(300))
+    asm.sync('join')
+    asm.label('join')
+    asm.iadd(6, 6, imm(1))
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+
+    # threads 4k+3 arrive at the join; threads 4k+1 take the place of the odd path
+    assert record.instructions == 16 and record.max_depth == 3 and record.divergent == 2
+    assert memory[:8] == [11, 321, 11, 21, 11, 321, 11, 21]
+
+
+def test_nested_paths_both_at_reconvergence_pop():
+    asm = Assembler(0)
+    odd_and_address(asm)
+    asm.and_(3, 1, imm(2))
+    asm.bra(2, 'then', 'join')
+    asm.iadd(6, 6, imm(10))
+    asm.bra(3, 'join', 'join')
+    asm.label('join')
+    asm.iadd(6, 6, imm(1))
+    asm.st(5, 6)
+    asm.exit()
+    asm.label('then')
+    asm.iadd(6, 6, imm(20))
+    asm.sync('join')
+    record, memory = replay(asm)
+    assert record.instructions == 14 and record.max_depth == 3 and record.divergent == 2
+    assert memory[:4] == [11, 21, 11, 21]
+
+
+def test_loop_closing_at_fall_through_keeps_depth():
     asm = Assembler(0)
     asm.clear(0)
     asm.iadd(1, 0, tid(0))
+    asm.shl(5, 1, imm(2))
     asm.and_(1, 1, imm(7))
-    asm.label('top')
+    asm.clear(6)
+    asm.label('head')
+    asm.iadd(6, 6, imm(1))
     asm.iadd(1, 1, imm(-1))
     asm.slt(2, 1, imm(0))
     asm.xor(2, 2, imm(1))
-    asm.bra(2, 'top', 'after')
+    asm.bra(2, 'head', 'after')
     asm.label('after')
+    asm.st(5, 6)
     asm.exit()
-    record, _ = trace_of(asm)
-    assert record.max_depth == 2 and record.divergent == 7
+    record, memory = replay(asm)
+
+    # threads leave after 1 to 8 passes, the last group by a uniform branch that pops
+    assert record.instructions == 5 + 8 * 5 + 2
+    assert record.max_depth == 2 and record.divergent == 7 and record.branches == 8
+    assert memory[:16] == [1 + t % 8 for t in range(16)]
+
+
+def test_loop_closing_at_fall_through_inside_region():
+    asm = Assembler(0)
+    asm.clear(0)
+    asm.iadd(1, 0, tid(0))
+    asm.shl(5, 1, imm(2))
+    asm.and_(7, 1, imm(1))
+    asm.shr(1, 1, imm(1))
+    asm.and_(1, 1, imm(3))
+    asm.clear(6)
+    asm.bra(7, 'then', 'join')
+    asm.iadd(6, 6, imm(100))
+    asm.sync('join')
+    asm.label('then')
+    asm.iadd(6, 6, imm(1))
+    asm.iadd(1, 1, imm(-1))
+    asm.slt(2, 1, imm(0))
+    asm.xor(2, 2, imm(1))
+    asm.bra(2, 'then', 'after')
+    asm.label('after')
+    asm.iadd(6, 6, imm(16))
+    asm.sync('join')
+    asm.label('join')
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+
+    # odd threads pass 1 to 4 times at depth 4; the last group pops back to the odd path at 3
+    assert record.instructions == 8 + 4 * 5 + 2 + 2 + 2
+    assert record.max_depth == 4 and record.divergent == 4
+    assert memory[:8] == [100, 17, 100, 18, 100, 19, 100, 20]
+    assert memory[8:10] == [100, 17]
+
+
+def test_loop_with_uniform_break():
+    asm = Assembler(0)
+    asm.clear(0)
+    asm.iadd(1, 0, tid(0))
+    asm.shl(5, 1, imm(2))
+    asm.and_(3, 1, imm(3))
+    asm.iadd(3, 3, imm(1))
+    asm.clear(6)
+    asm.label('head')
+    asm.iadd(6, 6, imm(1))
+    asm.seq(2, 6, imm(3))
+    asm.bra(2, 'after', 'after')
+    asm.slt(2, 6, 3)
+    asm.bra(2, 'head', 'after')
+    asm.label('after')
+    asm.st(5, 6)
+    asm.exit()
+    record, memory = replay(asm)
+
+    # limits 1 to 4: one group leaves at each of passes 1 and 2, and the rest break together at pass 3
+    assert record.instructions == 6 + 5 + 5 + 3 + 2
+    assert record.max_depth == 2 and record.divergent == 2
+    assert memory[:4] == [1, 2, 3, 3]
+
+
+class PathsNeverArrive(WarpTrace):
+    """The stack as it was before paths arrived: a uniform branch never pops."""
+
+    def uniform_branch(self, stack, target, warp, pc):
+        stack[-1].pc = target
+
+
+def test_divergence_case_needs_arrival():
+    folder = os.path.join(CASES, 'divergence')
+    program_words = read_hex(os.path.join(folder, 'program.hex'), ossa.PROGRAM_WORDS, 16)
+    launch_words = read_hex(os.path.join(folder, 'launch.hex'), None, 16)[:-1]
+    memory = read_hex(os.path.join(folder, 'memory.hex'), ossa.MEMORY_WORDS, 8)
+    program = {pc: word for pc, word in enumerate(program_words) if word}
+    launches = [Launch(word >> 48 & 7, word >> 32 & 0xFFFF, word & 0xFFFFFFFF) for word in launch_words]
+    second = set()
+    seen = set()
+    for number, launch in enumerate(launches):
+        if launch.warp in seen:
+            second.add(number)
+        seen.add(launch.warp)
+    assert {launches[n].warp for n in second} == {0, 1, 2, 3, 4}
+    correct = WarpTrace(program, memory)
+    former = PathsNeverArrive(program, memory)
+    for number, launch in enumerate(launches):
+        now = correct.run_launch(launch).overflow_pc
+        before = former.run_launch(launch).overflow_pc
+        assert (now is not None) == (launch.warp == 5), number
+        if number in second:
+            assert before is not None, number
 
 
 # case files

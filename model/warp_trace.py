@@ -69,35 +69,31 @@ class WarpTrace:
                     if regs[t][inst.a]:
                         taken |= 1 << t
                 if taken in (0, active):
-                    top.pc = inst.target if taken else pc + 1
+                    self.uniform_branch(stack, inst.target if taken else pc + 1, warp, pc)
                     continue
                 record.divergent += 1
                 not_taken = active & ~taken
                 paths = [Entry(m, p, inst.reconv) for m, p in ((not_taken, pc + 1), (taken, inst.target))
                          if p != inst.reconv]
-                if top.reconv != inst.reconv:
-                    depth = len(stack) + len(paths)
-                else:
-                    depth = len(stack) - 1 + len(paths)
-                    if not paths:
-                        raise GenerationError('warp %d pc %d: divergent branch with both paths at its reconvergence PC'
-                                              % (warp, pc))
+                nested = top.reconv == inst.reconv
+                depth = len(stack) - nested + len(paths)
                 if depth > STACK_LIMIT:
                     record.overflow_pc = pc
                     return record
-                if top.reconv != inst.reconv:
-                    stack[-1] = Entry(active, inst.reconv, top.reconv)
+                if nested:
+                    self.pop(stack, warp, pc)
+                    if not paths:
+                        self.check_top(stack, warp, pc)
                 else:
-                    stack.pop()
+                    stack[-1] = Entry(active, inst.reconv, top.reconv)
                 stack.extend(paths)
                 record.max_depth = max(record.max_depth, len(stack))
                 continue
 
             if inst.op == SYNC:
                 if top.reconv == inst.reconv:
-                    stack.pop()
-                    if not stack or not stack[-1].mask:
-                        raise GenerationError('warp %d pc %d: SYNC pops to an empty entry' % (warp, pc))
+                    self.pop(stack, warp, pc)
+                    self.check_top(stack, warp, pc)
                 else:
                     top.pc = inst.reconv
                 continue
@@ -115,6 +111,25 @@ class WarpTrace:
                 self.execute(inst, regs[t], warp, t)
             top.pc = pc + 1
         raise GenerationError('warp %d runs more than %d warp instructions' % (warp, self.STEP_LIMIT))
+
+    def uniform_branch(self, stack, target, warp, pc):
+        """A path that reaches its region's reconvergence PC has arrived, so its entry goes."""
+        if target == stack[-1].reconv:
+            self.pop(stack, warp, pc)
+            self.check_top(stack, warp, pc)
+        else:
+            stack[-1].pc = target
+
+    @staticmethod
+    def pop(stack, warp, pc):
+        if len(stack) == 1:
+            raise GenerationError('warp %d pc %d pops the launch entry' % (warp, pc))
+        stack.pop()
+
+    @staticmethod
+    def check_top(stack, warp, pc):
+        if not stack[-1].mask:
+            raise GenerationError('warp %d pc %d: a pop leaves an empty entry on top' % (warp, pc))
 
     def execute(self, inst, regs, warp, thread):
         op = inst.op
