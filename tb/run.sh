@@ -21,9 +21,11 @@ if [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 else
   rtl=($(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$'))
-  if compgen -G "rtl/macros/*.sv" > /dev/null; then
-    rtl+=(rtl/macros/*.sv)
-  fi
+fi
+
+# Simulation models of the macros
+if compgen -G "rtl/macros/*.sv" > /dev/null; then
+  rtl+=(rtl/macros/*.sv)
 fi
 
 # The kit's clock gate cell needs a simulation model unless the sources bring one.
