@@ -205,7 +205,13 @@ module operand_collector
     assign cu_remaining[u] = rows;
   end
 
-  assign cu_older = age;
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      for (int v = 0; v < 3; v++) begin
+        cu_older[u][v] = (u != v) & age[u][v];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // Slots
@@ -329,8 +335,8 @@ module operand_collector
       lane_beaten = 1'b0;
       mem_beaten = 1'b0;
       for (int v = 0; v < 3; v++) begin
-        lane_beaten = lane_beaten | (lane_candidate[v] & age[v][u]);
-        mem_beaten = mem_beaten | (mem_candidate[v] & age[v][u]);
+        lane_beaten = lane_beaten | (lane_candidate[v] & cu_older[v][u]);
+        mem_beaten = mem_beaten | (mem_candidate[v] & cu_older[v][u]);
       end
       lane_current[u] = lane_candidate[u] & ~lane_beaten;
       mem_current[u] = mem_candidate[u] & ~mem_beaten;
