@@ -275,7 +275,8 @@ SYNC (reconvergence R) marks the end of a path. If the top entry's reconvergence
 popped and the block redirects to the PC of the new top entry, which becomes active with its mask. Otherwise
 (the end of a path of a uniform branch) the block redirects to R and the stack is unchanged. Every pop
 therefore removes an entry that a divergent branch pushed or rewrote. The reconvergence PC is the first
-instruction after its region, so a program never places a SYNC at its own reconvergence PC.
+instruction after its region, so a program never places a SYNC at its own reconvergence PC. A SYNC or branch
+that would pop the launch entry cannot occur in such a program, and the block then only redirects.
 
 EXIT removes the active threads from the top entry and from every stored entry (one masked write of the stack
 memory a cycle). Entries whose mask becomes empty are then popped until an entry with a thread is on top, and
@@ -312,7 +313,9 @@ Cycle numbers count from the issue cycle I. Every unit boundary is registered.
      - Writeback grant and macro write of row 0.
 
 Issue to the first row written is 9 cycles for a full row and 10 for a partial row (an old-row read at I+9
-and the merged write at I+10), against the limit of 12. The scoreboard bit clears when the last row is
+and the merged write at I+10), against the limit of 12. An instruction of full rows whose destination lies in
+the bank of one of its sources holds its first write to I+10, so that its own last read does not meet its
+first write on the single port (writeback priority would otherwise stall that read for seven cycles). The scoreboard bit clears when the last row is
 written, so a dependent instruction issues 17 cycles after its producer at the earliest.
 
 Rows with no active thread are neither read, dispatched, requested nor written. A row whose four threads are
@@ -335,7 +338,14 @@ by one free cycle of the lanes port, so the writeback's read and merged write ke
 port sends each row of a LD or ST to the request register, and each row of a BRA condition to the branch
 unit, which collects the taken mask.
 
-SYNC and EXIT read nothing. They go from the scheduler straight to the branch unit.
+SYNC and EXIT read nothing. They go from the scheduler straight to the branch unit. The branch unit collects
+the condition rows of one BRA at a time, so the memory and branch port holds the first row of a BRA until the
+branch unit has taken the previous one.
+
+Instructions and launches enter through staging registers, so an instruction reaches its buffer entry, and a
+launch its top-of-stack entry, one cycle after the transfer. Every clock-gate enable then comes from a flop.
+The request queue of the load-store port holds three rows, and the return path a staging register and two
+entries.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -366,7 +376,13 @@ The head instruction of a warp issues when all of these hold:
   partial row of the instructions already issued);
 * for a lane operation, none of its source registers lies in the destination bank of the previous lane
   instruction, unless the instruction has waited 16 cycles at the head of its buffer;
-* for SYNC and EXIT, the branch unit can take it.
+* for SYNC and EXIT, the branch unit can take it;
+* the warp did not issue in the previous cycle.
+
+The lanes port's reservation counts the port cycles that issued lane instructions still need, and it counts
+down only in cycles in which the port dispatches, so a port delayed by a bank conflict delays the next issue
+instead of its first write. A lane instruction issues when at most two reserved cycles remain. The 16-cycle
+waiver of the destination-bank rule counts only the cycles in which that rule alone held the instruction back.
 
 Among the warps whose head instruction can issue, the oldest is chosen: a warp's age is the time at which its
 current head instruction reached the head of its buffer, kept in an 8 x 8 age matrix. One instruction issues
