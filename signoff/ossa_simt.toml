@@ -21,3 +21,9 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
