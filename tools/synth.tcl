@@ -1,0 +1,51 @@
+# Synthesis of ossa_simt with gatesyn: SS corner, LVT base with SLVT allowed
+# Words: RTL file list, netlist, report folder. Environment: PLATFORM_DIR, SDC_FILE, NUM_THREADS.
+
+lassign $argv rtl_list netlist reports
+set lib_dir $env(PLATFORM_DIR)/lib/NLDM
+set_thread_count $env(NUM_THREADS)
+
+# libraries: cells first for ps and fF, then the typical-only macros
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT SLVT} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib]
+read_lef [list $env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# cells
+# RVT is read only for the port drivers of the constraints. Scan flops come in at layout, so every flop
+# here must have a scan twin: DFFHQx4, DFFLQx4 and the set/reset flop have none. Latches, the fractional
+# drives and extra clock gates stay out as in the platform.
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Registers keep their names and are not joined or dropped, so the netlist can be proved register by register.
+set_register_policy keep
+set_keep_registers
+
+set_layout_estimate -figures {wires 1.5 wire_lag 0.7 latency_buffers 2.6 latency_growth 0.3}
+source $env(PLATFORM_DIR)/setRC.tcl
+
+# design
+set files {}
+set list_file [open $rtl_list]
+foreach line [split [read $list_file] \n] { if {[string trim $line] ne ""} { lappend files [string trim $line] } }
+close $list_file
+read_rtl -top ossa_simt {*}$files
+link_design
+
+# An always-enabled clock gate would be dropped; the RTL's gates all stay for scan and power.
+set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
+
+read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+synthesize
+report_results
+report_results > $reports/synth_results.txt
+report_cell_usage -flat > $reports/synth_cells.txt
+report_checks -path_count 10 > $reports/synth_timing.txt
+write_netlist $netlist
