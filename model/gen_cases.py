@@ -43,6 +43,7 @@ class Case:
         self.launches = []
         self.strict = False
         self.cycle_bound = lambda instructions: 0
+        self.conflict_limit = None
         self.depths = {}
         self.notes = []
         self.next_origin = 0
@@ -73,6 +74,7 @@ class Result:
         self.status = status
         self.records = records
         self.machine = machine
+        self.conflicts = 0xFFFFFFFF if case.conflict_limit is None else case.conflict_limit
 
 
 def build(case):
@@ -123,6 +125,7 @@ def case_files(result):
         'memory.hex': hex_text(case.memory, 8),
         'expect.hex': hex_text(result.expect, 8),
         'status.hex': hex_text(result.status, 8),
+        'conflicts.hex': hex_text([result.conflicts], 8),
     }
 
 
@@ -177,6 +180,8 @@ def summary(result):
         % (sum(r.lane_rows for r in records), sum(r.memory_rows for r in records)),
         '  status: errors %02x, completions %d, enables %02x, cycle bound %d' % tuple(result.status),
     ]
+    if result.case.conflict_limit is not None:
+        lines.append('  conflict stalls at most %d' % result.case.conflict_limit)
     lines += ['  ' + note for note in result.case.notes]
     return '\n'.join(lines)
 
@@ -455,18 +460,74 @@ def case_ring_reset():
 
 # idle
 
+IDLE_OUT = 0x100
+OWN_BANK_OUT = 0x400
+UNIT_OUT = 0x1400
+
+
+def own_bank_program(asm):
+    """Warp 0 alone, with no two accesses on one bank in a cycle. Full-row sums that read their own
+    destination bank follow a one-row instruction each, so that their first rows take every writeback
+    queue entry in turn. Then FFMAs that write the bank of their addend wait in the third collector unit
+    behind two stores of immediate data."""
+    acc, row_only, step, one_row = 4, 5, 9, 7
+    thread_index(asm, row_only)
+    asm.shr(row_only, row_only, imm(2))
+    asm.clear(acc)
+    asm.iadd(acc, acc, gid(0x4000))
+    asm.clear(step)
+    asm.iadd(step, step, tid(0x111))
+    asm.clear(one_row)
+    for n in range(8):
+        unless(asm, row_only, lambda n=n: asm.iadd(one_row, one_row, imm(n + 1)))
+        asm.iadd(acc, acc, step)
+        asm.xor(acc, acc, imm(0x35 << n))
+
+    # banks: first store address 2, second store address 3, FFMA source 0, addend and result 1
+    first, second, factor, addends = 2, 3, 8, (1, 13)
+    results = (5, 17, 21, 25)
+    thread_pointer(asm, first, UNIT_OUT)
+    thread_pointer(asm, second, UNIT_OUT + 256)
+    asm.clear(factor)
+    asm.iadd(factor, factor, gid(0x3F00))
+    asm.shl(factor, factor, imm(16))
+    for n, addend in enumerate(addends):
+        asm.clear(addend)
+        asm.iadd(addend, addend, tid(0x4100 + n))
+        asm.shl(addend, addend, imm(16))
+    for n, result in enumerate(results):
+        asm.st(first, gid(0x100 * n))
+        asm.st(second, tid(-0x100 * n))
+        asm.lane('ffma', result, factor, imm(0x3FC0 + n), addends[n % 2])
+        asm.iadd(first, first, imm(2 * SLOT))
+        asm.iadd(second, second, imm(2 * SLOT))
+
+    pointer = 6
+    thread_pointer(asm, pointer, OWN_BANK_OUT)
+    for register in (acc, one_row, step) + results:
+        store_next(asm, pointer, register)
+    asm.exit()
+
+
 def case_idle():
     case = Case('idle', enables=0x00)
     asm = case.code(0)
-    thread_pointer(asm, 1, 0x100)
+    thread_pointer(asm, 1, IDLE_OUT)
     asm.clear(2)
     asm.iadd(2, 2, gid(0x5A0))
     asm.xor(3, 2, imm(-0x1235))
     store_next(asm, 1, 2)
     store_next(asm, 1, 3)
     asm.exit()
+    case.place(asm)
+    asm = case.code()
+    second = asm.here()
+    own_bank_program(asm)
     case.launch(0, 0)
-    case.notes.append('one launch, warp 0; the bench enables warp 0 after the idle period')
+    case.launch(0, second)
+    case.conflict_limit = 0
+    case.notes.append('two launches of warp 0; the bench enables warp 0 after the idle period; the second '
+                      'launch never has two accesses on one bank in a cycle')
     return case
 
 
@@ -1032,8 +1093,53 @@ def int_vectors(count):
     return [(a, b) for a in edges for b in edges][:count]
 
 
+def tie_product(rng, exponent_sum):
+    """Two normal operands whose exact product lies halfway between two binary32 values, with unbiased
+    exponents that add up to exponent_sum."""
+    while True:
+        a = rng.randrange(1 << 12, 1 << 13) | 1
+        b = rng.randrange(1 << 12, 1 << 13) | 1
+        if 1 << 24 <= a * b < 1 << 25:
+            break
+    ea = exponent_sum // 2
+    va = Fraction(a) * Fraction(2) ** (ea - 12)
+    vb = Fraction(b) * Fraction(2) ** (exponent_sum - ea - 12)
+    if rng.random() < 0.5:
+        va = -va
+    return to_bits(va), to_bits(vb)
+
+
+def sticky_vectors(rng):
+    """FFMA operands whose addend lies wholly below the product's window and has one mantissa bit set, so
+    that this bit alone decides a tie. Each vector is repeated in four consecutive threads, so every lane
+    sees it."""
+    cases = []
+
+    # addend far below the product: every mantissa bit, the implicit one included, with both signs
+    for bit in range(24):
+        for sign in (0, 1):
+            a, b = tie_product(rng, rng.randint(-30, 20))
+            cases.append((a, b, (sign << 31) | (1 << bit)))
+
+    # subnormal addend nearer the product, so that the window edge falls inside its mantissa
+    for n in range(16):
+        shift = 53 + n * 22 // 15
+        bit = rng.randrange(shift - 52)
+        a, b = tie_product(rng, shift - 153)
+        cases.append((a, b, (rng.getrandbits(1) << 31) | (1 << bit)))
+
+    vectors = [case for case in cases for _ in range(4)]
+    for a, b, c in cases:
+        if fp32.fma(a, b, c) == fp32.fma(a, b, c & 0x80000000):
+            if fp32.fma(a, b, c ^ 0x80000000) == fp32.fma(a, b, c & 0x80000000):
+                raise GenerationError('addend %08x decides no rounding of %08x x %08x' % (c, a, b))
+    return vectors
+
+
 ARITH_A, ARITH_B, ARITH_C, ARITH_IA, ARITH_IB = 0, 256, 512, 768, 1024
 ARITH_OUT = 1536
+STICKY_A, STICKY_B, STICKY_C = 13056, 13312, 13568
+STICKY_OUT = 13824
 
 
 def case_arith():
@@ -1060,10 +1166,13 @@ def case_arith():
     destinations = [6 + n % 14 for n in range(64)]
     results = iter(destinations)
 
+    slots = []
+
     def result(emit):
         d = next(results)
         emit(d)
         store_next(asm, pointer, d)
+        slots.append(d)
 
     # FP32
     result(lambda d: asm.ffma(d, a, b, c))
@@ -1097,13 +1206,42 @@ def case_arith():
     # stores of immediate data
     for operand in (imm(-5), tid(0x1234), gid(-0x8000)):
         store_next(asm, pointer, operand)
+        slots.append(operand)
+    asm.exit()
+    case.place(asm)
+    if ARITH_OUT + 256 * len(slots) > STICKY_A:
+        raise GenerationError('arith results run into the sticky tables')
+
+    # second pass: products on a tie and addends that only the sticky bit sees
+    sticky = sticky_vectors(case.rng)
+    case.fill(STICKY_A, [v[0] for v in sticky])
+    case.fill(STICKY_B, [v[1] for v in sticky])
+    case.fill(STICKY_C, [v[2] for v in sticky])
+    asm = case.code()
+    second = asm.here()
+    thread_pointer(asm, source, STICKY_A)
+    asm.ld(a, source)
+    asm.iadd(22, source, imm(4 * (STICKY_B - STICKY_A)))
+    asm.ld(b, 22)
+    asm.iadd(22, source, imm(4 * (STICKY_C - STICKY_A)))
+    asm.ld(c, 22)
+    thread_pointer(asm, pointer, STICKY_OUT)
+    asm.ffma(6, a, b, c)
+    store_next(asm, pointer, 6)
+    asm.ffma(7, b, a, c)
+    store_next(asm, pointer, 7)
+    asm.fmul(8, a, b)
+    store_next(asm, pointer, 8)
     asm.exit()
 
     for warp in range(6):
         case.launch(warp, 0)
     case.launch(6, 0, 0x6996A55A)
     case.launch(7, 0, 0x0F0F00FF)
-    case.notes.append('warps 0 to 5 with every thread, warps 6 and 7 with partial masks')
+    for warp in range(8):
+        case.launch(warp, second)
+    case.notes.append('warps 0 to 5 with every thread, warps 6 and 7 with partial masks; then all eight again '
+                      'on %d sticky-bit vectors' % len(sticky))
     return case
 
 
@@ -1112,6 +1250,7 @@ def case_arith():
 HAZARD_IN = 0
 HAZARD_OUT = 1024
 BUSY_BANK = 3
+LONE_ROW = 0x0000F000
 
 
 def case_hazards():
@@ -1164,7 +1303,8 @@ def case_hazards():
     case.place(asm)
     launches.append((1, start, ALL))
 
-    # warp 2, first launch: ST and EXIT
+    # Warp 3, first launch: a store of one row and EXIT. The store waits behind warp 0's during the
+    # bench's hold, so its row is still on the way when the warp has exited.
     asm = case.code()
     first = asm.here()
     thread_pointer(asm, 4, HAZARD_OUT + 6 * 256)
@@ -1174,12 +1314,12 @@ def case_hazards():
     asm.st(4, 5)
     asm.exit()
     case.place(asm)
-    launches.append((2, first, ALL))
+    launches.append((3, first, LONE_ROW))
 
-    # warp 3: ST then LD of one address, the data register in the bank the busy warps write
+    # warp 2: ST then LD of one address, the data register in the bank the busy warps write
     asm = case.code()
     start = asm.here()
-    value = (BUSY_BANK - 3) % 4 + 20
+    value = (BUSY_BANK - 2) % 4 + 20
     thread_pointer(asm, 6, HAZARD_OUT + 8 * 256)
     asm.clear(value)
     asm.iadd(value, value, gid(0x4400))
@@ -1191,7 +1331,7 @@ def case_hazards():
     asm.st(6, 10)
     asm.exit()
     case.place(asm)
-    launches.append((3, start, ALL))
+    launches.append((2, start, ALL))
 
     # warp 4: a load on the odd threads' path; the even path then reads its destination
     asm = case.code()
@@ -1235,7 +1375,7 @@ def case_hazards():
         case.place(asm)
         launches.append((warp, start, ALL))
 
-    # warp 2 again: overwrite the register the first launch stored
+    # warp 3 again: overwrite the register the first launch stored
     asm = case.code()
     second = asm.here()
     asm.clear(5)
@@ -1244,13 +1384,13 @@ def case_hazards():
     asm.st(6, 5)
     asm.exit()
     case.place(asm)
-    launches.append((2, second, ALL))
+    launches.append((3, second, ALL))
 
     case.fill(HAZARD_IN, [case.rng.getrandbits(32) for _ in range(1024)])
     for warp, pc, mask in launches:
         case.launch(warp, pc, mask)
-    case.notes.append('warp 2 is launched first and last; warps 5 to 7 write bank %d, which holds the data '
-                      'register of warp 3\'s store' % BUSY_BANK)
+    case.notes.append('warp 3 is launched first with one row and last with all; warps 5 to 7 write bank %d, '
+                      'which holds the data register of warp 2\'s store' % BUSY_BANK)
     return case
 
 
@@ -1261,9 +1401,11 @@ BANKS_OUT = 2048
 STREAM_FFMAS = 512
 STREAM_WARPS = 6
 
-# Cycles allowed beyond 8 per streamed FFMA. The loads before the streams, the stores after them and the
-# R9, R10 and one-bank parts took about 4,200 cycles with the first RTL that ran this case, and the
-# allowance is 1.5 times that.
+# Cycles allowed beyond 8 per streamed FFMA and 7 per lane instruction of the own-bank streams. The
+# loads before the FFMA streams, the stores after them, the R9, R10 and one-bank parts took about
+# 4,200 cycles with the first RTL that ran this case. The own-bank streams add their setup, loop
+# branches and stores, and the whole case then ran 5,431 cycles beyond the stream figures (43,111 in
+# all, against a bound of 44,180). A lanes port that loses one cycle in 35 over the streams goes past it.
 BANKS_ALLOWANCE = 6500
 
 
@@ -1383,16 +1525,71 @@ def case_banks():
         case.launch(warp, stream_starts[warp])
     case.launch(0, parity)
     case.launch(1, one_bank)
-    case.cycle_bound = lambda instructions: 8 * STREAM_FFMAS * STREAM_WARPS + BANKS_ALLOWANCE
+
+    # warps 2 to 7 again: sums that read their own destination bank, on seven rows
+    for warp in range(8 - STREAM_WARPS, 8):
+        asm = case.code()
+        start = asm.here()
+        own_bank_stream(asm, warp)
+        case.place(asm)
+        case.launch(warp, start, OWN_STREAM_MASK)
+
+    own_lane = OWN_PASSES * (OWN_SUMS + 2)
+    case.cycle_bound = lambda instructions: (8 * STREAM_FFMAS * STREAM_WARPS + 7 * own_lane * STREAM_WARPS
+                                             + BANKS_ALLOWANCE)
     case.notes.append('warps 2 to 7 issue %d FFMAs each, sources in banks 0 to 2 and destinations in bank 3'
                       % STREAM_FFMAS)
+    case.notes.append('then %d lane instructions each on seven rows, each reading its own destination bank, with '
+                      'even and odd warps in different bank pairs' % own_lane)
     return case
+
+
+OWN_PASSES = 12
+OWN_SUMS = 24
+OWN_STREAM_MASK = 0xFFFFFFF0
+OWN_STREAM_OUT = 7680
+
+
+def own_bank_stream(asm, warp):
+    """Independent sums whose first source lies in their destination bank. Even warps use banks 0 and 1
+    and write bank 0, odd warps use banks 2 and 3 and write bank 2, so a sum never reads the bank that
+    the one before it, from a warp of the other pair, is writing."""
+    own, other = (0, 1) if warp % 2 == 0 else (2, 3)
+
+    def register(bank, j):
+        return (bank - warp) % 4 + 4 * j
+    targets = [register(own, j) for j in range(4)]
+    lefts = [register(own, j) for j in (4, 5)]
+    rights = [register(other, j) for j in (0, 1)]
+    pointer = register(other, 2)
+    count, stay = register(own, 6), register(own, 7)
+    for n, r in enumerate(lefts + rights):
+        asm.clear(r)
+        asm.iadd(r, r, gid(0x1000 * n + 0x3F00))
+    asm.clear(count)
+    asm.iadd(count, count, imm(OWN_PASSES))
+
+    # a loop whose counter also lives in the warp's own bank
+    operations = ('iadd', 'xor', 'fmul', 'isub', 'or', 'fadd')
+    head = asm.label(asm.fresh('head'))
+    for n in range(OWN_SUMS):
+        asm.lane(operations[n % len(operations)], targets[n % 4], lefts[n // 4 % 2], rights[n // 8 % 2])
+    asm.iadd(count, count, imm(-1))
+    asm.sne(stay, count, imm(0))
+    after = asm.fresh('after')
+    asm.bra(stay, head, after)
+    asm.label(after)
+    thread_pointer(asm, pointer, OWN_STREAM_OUT)
+    for r in targets:
+        store_next(asm, pointer, r)
+    asm.exit()
 
 
 # launch
 
 LAUNCH_COUNT = 256
 LAUNCH_OUT = 512
+LAUNCH_ERROR_OUT = 4096
 
 
 def case_launch():
@@ -1418,8 +1615,28 @@ def case_launch():
         case.place(asm)
         case.launch(warp, start, mask)
     case.fill(LAUNCH_COUNT, [0] * 256)
+
+    # Every warp ends on a stack overflow, so each error bit must reach the ring. Nested unless
+    # branches hold back one thread at each level and need a ninth entry.
+    asm = case.code()
+    start = asm.here()
+    cond, value, index, pointer = 1, 2, 3, 4
+    thread_pointer(asm, pointer, LAUNCH_ERROR_OUT)
+    asm.clear(value)
+    asm.iadd(value, value, gid(0x5E00))
+    store_next(asm, pointer, value)
+    thread_index(asm, index)
+    fence = asm.here()
+    hold_back(asm, index, cond, 8, lambda: store_next(asm, pointer, value),
+              lambda level: asm.iadd(value, value, imm(1 + level)))
+    asm.exit()
+    case.place(asm)
+    for warp in range(8):
+        case.launch(warp, start, fence=fence)
+
     case.notes.append('launches 0 and 1 are warps 5 and 6; launch 3 names warp 0 while it runs; each launch '
                       'counts itself in a word of each active thread')
+    case.notes.append('every warp then stops on a stack overflow, so all eight error bits are set')
     return case
 
 

@@ -8,6 +8,7 @@ module front_end_model (
   input  int           stall_percent,
   input  int           gap_percent,
   input  logic         random_order,
+  input  logic         gather,
 
   output logic         fe_inst_valid,
   input  logic [7:0]   fe_inst_ready,
@@ -31,6 +32,7 @@ module front_end_model (
 
   output logic [7:0]   running,
   output logic [7:0]   holding,
+  output logic [7:0]   memory_sent,
   output int           launch_count,
   output int           launches_made,
   output int           completions,
@@ -47,9 +49,13 @@ module front_end_model (
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam logic [5:0] OP_LD   = 6'h20;
+  localparam logic [5:0] OP_ST   = 6'h21;
   localparam logic [5:0] OP_BRA  = 6'h30;
   localparam logic [5:0] OP_SYNC = 6'h31;
   localparam logic [5:0] OP_EXIT = 6'h32;
+  localparam int DONE_GATHER = 200;
+  localparam int REDIRECT_GATHER = 40;
 
   logic [63:0] program_words [0:4095];
   logic [63:0] launch_words [0:255];
@@ -62,6 +68,11 @@ module front_end_model (
   int          launches_left [0:7];
   logic [7:0]  run_state;
   logic [7:0]  hold_state;
+  logic [7:0]  memory_state;
+  logic        done_open;
+  logic        redirect_open;
+  int          done_wait;
+  int          redirect_wait;
   logic        inst_presented;
   logic        launch_presented;
   int          next_launch;
@@ -175,6 +186,11 @@ module front_end_model (
   initial begin
     run_state = '0;
     hold_state = '0;
+    memory_state = '0;
+    done_open = 1'b0;
+    redirect_open = 1'b0;
+    done_wait = 0;
+    redirect_wait = 0;
     inst_presented = 1'b0;
     launch_presented = 1'b0;
     next_launch = 0;
@@ -191,6 +207,7 @@ module front_end_model (
     fe_redirect_ready = 1'b0;
     running = '0;
     holding = '0;
+    memory_sent = '0;
     launches_made = 0;
     completions = 0;
     delivered = 0;
@@ -208,6 +225,11 @@ module front_end_model (
       // Core reset: everything in flight is void, and the launch list starts again.
       run_state = '0;
       hold_state = '0;
+      memory_state = '0;
+      done_open = 1'b0;
+      redirect_open = 1'b0;
+      done_wait = 0;
+      redirect_wait = 0;
       inst_presented = 1'b0;
       launch_presented = 1'b0;
       next_launch = 0;
@@ -229,6 +251,7 @@ module front_end_model (
       fe_redirect_ready <= 1'b0;
       running <= '0;
       holding <= '0;
+      memory_sent <= '0;
       launches_made <= 0;
       completions <= 0;
       delivered <= 0;
@@ -285,6 +308,7 @@ module front_end_model (
           fail($sformatf("launch of warp %0d accepted while it is running", warp));
         run_state[warp] = 1'b1;
         hold_state[warp] = 1'b0;
+        memory_state[warp] = 1'b0;
         pc[warp] = fe_launch_pc;
         launches_left[warp]--;
         if (next_launch < 2) begin
@@ -316,6 +340,8 @@ module front_end_model (
           hold_state[warp] = 1'b1;
           hold_opcode[warp] = fe_inst_op[63:58];
         end
+        if (fe_inst_op[63:58] == OP_LD || fe_inst_op[63:58] == OP_ST)
+          memory_state[warp] = 1'b1;
         pc[warp] = pc[warp] + 16'd1;
         delivered <= delivered + 1;
         if (!first_inst_seen) begin
@@ -361,12 +387,35 @@ module front_end_model (
       end
       fe_inst_valid <= inst_presented;
 
-      fe_done_ready <= int'(next_random() % 100) >= stall_percent;
-      fe_redirect_ready <= int'(next_random() % 100) >= stall_percent;
+      // Gathering holds a completion for DONE_GATHER cycles, and a redirect until three warps wait on
+      // the front end or for REDIRECT_GATHER cycles, and then takes offers until none is left. The
+      // block's two-entry queues then fill, and drain with a push and a pop in one cycle.
+      if (gather) begin
+        if (!fe_done_valid) begin
+          done_open = 1'b0;
+          done_wait = 0;
+        end else if (!done_open) begin
+          done_wait++;
+          done_open = done_wait >= DONE_GATHER;
+        end
+        if (!fe_redirect_valid) begin
+          redirect_open = 1'b0;
+          redirect_wait = 0;
+        end else if (!redirect_open) begin
+          redirect_wait++;
+          redirect_open = count_ones(run_state & hold_state) >= 3 || redirect_wait >= REDIRECT_GATHER;
+        end
+        fe_done_ready <= done_open;
+        fe_redirect_ready <= redirect_open;
+      end else begin
+        fe_done_ready <= int'(next_random() % 100) >= stall_percent;
+        fe_redirect_ready <= int'(next_random() % 100) >= stall_percent;
+      end
 
       // Other bench modules see the warp state as it was before each edge, like the block's outputs.
       running <= run_state;
       holding <= hold_state;
+      memory_sent <= memory_state;
     end
   end
 

@@ -33,6 +33,7 @@ module interface_monitor (
 
   // bench state
   input  logic [7:0]   running,
+  input  logic [7:0]   memory_sent,
   input  logic [7:0]   enables,
   input  realtime      enables_settle_time,
   input  logic         idle_window,
@@ -175,6 +176,10 @@ module interface_monitor (
       previous_was_load = 1'b0;
     end else begin
       // A warp completes only after its load returns are written, so none may still be outstanding.
+      // The completion also waits for the warp's store rows, so none may still wait at the east edge.
+      if (active && fe_done_valid && ls_req_valid && ls_req_warp == fe_done_warp)
+        fail($sformatf("completion of warp %0d offered while its request row %0d waits", fe_done_warp,
+                       ls_req_row));
       if (fe_done_valid && fe_done_ready)
         for (int i = 0; i < 64; i++)
           if (load_open[i] && load_warp[i / 8] == fe_done_warp)
@@ -190,6 +195,8 @@ module interface_monitor (
       if (ls_req_valid && ls_req_ready) begin
         if (active && !running[ls_req_warp])
           fail($sformatf("request of warp %0d, which is not running", ls_req_warp));
+        if (active && !memory_sent[ls_req_warp])
+          fail($sformatf("request of warp %0d before a LD or ST of its launch was delivered", ls_req_warp));
         if (!ls_req_store) begin
           slot = {ls_req_tag, ls_req_row};
           continues = previous_was_load && previous_tag == ls_req_tag && previous_warp == ls_req_warp &&

@@ -35,6 +35,7 @@ module load_store_model (
   localparam int LATENCY_MIN = 24;
   localparam int LATENCY_SPAN = 41;
   localparam int HOLD_CYCLES = 100;
+  localparam int PACE_CYCLES = 40;
 
   logic [31:0]  memory_words [0:WORDS-1];
   logic [31:0]  expect_words [0:WORDS-1];
@@ -48,6 +49,7 @@ module load_store_model (
   logic [5:0]   presented;
   logic         ready_base;
   int           hold_left;
+  int           pace_left;
   logic         store_hold_done;
   logic         load_hold_done;
   logic         hold_trigger;
@@ -106,10 +108,12 @@ module load_store_model (
 
   // The hazards run holds the ready low when the first store row appears, and again when a load row
   // appears after that hold. The trigger is combinational so that the triggering row itself waits.
+  // After each hold the ready is high only every other cycle for a while, so that the queue inside
+  // the block stays full and the rows that were waiting behind it reach the east edge late.
   assign hold_trigger = hazard_holds && rst_n && ls_req_valid &&
                         ((!store_hold_done && ls_req_store) ||
                          (store_hold_done && !load_hold_done && !ls_req_store));
-  assign ls_req_ready = ready_base && hold_left == 0 && !hold_trigger;
+  assign ls_req_ready = ready_base && hold_left == 0 && !hold_trigger && pace_left % 2 == 0;
   assign store_held = store_hold_done;
   assign load_held = load_hold_done;
 
@@ -118,6 +122,7 @@ module load_store_model (
     presented = '0;
     ready_base = 1'b0;
     hold_left = 0;
+    pace_left = 0;
     store_hold_done = 1'b0;
     load_hold_done = 1'b0;
     random_state = 32'h1;
@@ -159,6 +164,7 @@ module load_store_model (
       ls_ret_valid <= 1'b0;
       ready_base <= 1'b0;
       hold_left <= 0;
+      pace_left <= 0;
       outstanding <= 0;
     end else begin
       // return taken
@@ -226,12 +232,16 @@ module load_store_model (
       // request back-pressure
       if (hold_trigger) begin
         hold_left <= HOLD_CYCLES;
+        pace_left <= HOLD_CYCLES + PACE_CYCLES;
         if (ls_req_store)
           store_hold_done <= 1'b1;
         else
           load_hold_done <= 1'b1;
-      end else if (hold_left != 0) begin
-        hold_left <= hold_left - 1;
+      end else begin
+        if (hold_left != 0)
+          hold_left <= hold_left - 1;
+        if (pace_left != 0)
+          pace_left <= pace_left - 1;
       end
       ready_base <= stall_percent == 0 || int'(next_random() % 100) >= stall_percent;
     end

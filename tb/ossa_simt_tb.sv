@@ -9,6 +9,8 @@ module ossa_simt_tb;
   localparam int SETTLE_LIMIT = 10000;
   localparam int QUIET_DELAY = 400;
   localparam int MID_TRAFFIC = 64;
+  localparam int READ_INTERVAL = 2000;
+  localparam int BUFFERED = 24;
 
   // clocks, resets, ring, scan
   logic         clk;
@@ -65,10 +67,12 @@ module ossa_simt_tb;
   logic [31:0]  seed;
   logic [31:0]  max_cycles;
   logic [31:0]  status_words [0:3];
+  logic [31:0]  conflict_limit [0:0];
   int           request_stall;
   int           front_stall;
   int           delivery_gaps;
   logic         random_order;
+  logic         gather;
   logic         hazard_holds;
 
   // run state
@@ -82,10 +86,14 @@ module ossa_simt_tb;
   int           completion_wait = 0;
   logic [31:0]  release_cycle;
   logic [31:0]  random_state;
+  logic [31:0]  read_cycle;
+  logic [31:0]  read_issued;
+  logic [31:0]  read_conflicts;
 
   // bench modules' outputs
   logic [7:0]   running;
   logic [7:0]   holding;
+  logic [7:0]   memory_sent;
   int           launch_count;
   int           launches_made;
   int           completions;
@@ -160,6 +168,7 @@ module ossa_simt_tb;
     .stall_percent     (front_stall),
     .gap_percent       (delivery_gaps),
     .random_order      (random_order),
+    .gather            (gather),
     .fe_inst_valid     (fe_inst_valid),
     .fe_inst_ready     (fe_inst_ready),
     .fe_inst_warp      (fe_inst_warp),
@@ -178,6 +187,7 @@ module ossa_simt_tb;
     .fe_redirect_pc    (fe_redirect_pc),
     .running           (running),
     .holding           (holding),
+    .memory_sent       (memory_sent),
     .launch_count      (launch_count),
     .launches_made     (launches_made),
     .completions       (completions),
@@ -265,6 +275,7 @@ module ossa_simt_tb;
     .ls_ret_tag          (ls_ret_tag),
     .ls_ret_row          (ls_ret_row),
     .running             (running),
+    .memory_sent         (memory_sent),
     .enables             (enables),
     .enables_settle_time (enables_settle_time),
     .idle_window         (idle_window),
@@ -344,6 +355,37 @@ module ossa_simt_tb;
     end
   endtask
 
+  // Counters read during the run. A snapshot can be up to six ring cycles older than its read, so each
+  // bound allows that many clk cycles, and BUFFERED instructions may wait in buffers and staging.
+  task automatic read_counters();
+    logic [79:0] status;
+    logic [31:0] start;
+    logic [31:0] issued;
+    logic [31:0] conflicts;
+    int          delivered_then;
+    int          slack;
+
+    start = cycle;
+    delivered_then = delivered;
+    slack = int'(60.0 / period_ns) + 8;
+    ring.read_status(status);
+    issued = status[47:16];
+    conflicts = status[79:48];
+    if (issued < read_issued || conflicts < read_conflicts)
+      fail($sformatf("counters went back from issued %0d, conflict_stalls %0d to %0d, %0d", read_issued,
+                     read_conflicts, issued, conflicts));
+    if (issued - read_issued > start - read_cycle + 32'(slack) ||
+        conflicts - read_conflicts > start - read_cycle + 32'(slack))
+      fail($sformatf("counters grew from issued %0d, conflict_stalls %0d to %0d, %0d in %0d cycles", read_issued,
+                     read_conflicts, issued, conflicts, start - read_cycle));
+    if (issued > 32'(delivered) || int'(issued) + BUFFERED + slack < delivered_then)
+      fail($sformatf("issued reads %0d with %0d instructions delivered before the read and %0d after",
+                     issued, delivered_then, delivered));
+    read_cycle = start;
+    read_issued = issued;
+    read_conflicts = conflicts;
+  endtask
+
   task automatic check_initial_status(input logic [79:0] status, input logic [7:0] written);
     if (status[7:0] != written)
       fail($sformatf("warp_enable reads back 0x%02x after writing 0x%02x", status[7:0], written));
@@ -383,6 +425,7 @@ module ossa_simt_tb;
     front_stall = 0;
     delivery_gaps = 0;
     random_order = 1'b0;
+    gather = 1'b0;
     hazard_holds = 1'b0;
     max_cycles = 32'd500000;
 
@@ -410,8 +453,8 @@ module ossa_simt_tb;
         random_order = 1'b1;
       end
       "hazards": hazard_holds = 1'b1;
-      "idle", "partial_half", "partial_alt", "core_reset", "ring_reset", "divergence", "arith", "banks",
-      "launch": ;
+      "arith", "divergence": gather = 1'b1;
+      "idle", "partial_half", "partial_alt", "core_reset", "ring_reset", "banks", "launch": ;
       default: fail({"unknown test '", test_name, "' (give +test=NAME)"});
     endcase
     void'($value$plusargs("request_stall=%d", request_stall));
@@ -425,6 +468,14 @@ module ossa_simt_tb;
     $readmemh({case_folder, "status.hex"}, status_words);
     if (status_words[3] == '1)
       fail("status.hex holds fewer than four words");
+    file = $fopen({case_folder, "conflicts.hex"}, "r");
+    if (file == 0)
+      fail({"cannot read ", case_folder, "conflicts.hex"});
+    $fclose(file);
+    conflict_limit[0] = 'x;
+    $readmemh({case_folder, "conflicts.hex"}, conflict_limit);
+    if ($isunknown(conflict_limit[0]))
+      fail("conflicts.hex holds no word");
     $display("run %s: seed %0d, clk period %0.3f ns, expected status %08x %08x %08x %08x", test_name, seed,
              period_ns, status_words[0], status_words[1], status_words[2], status_words[3]);
 
@@ -547,11 +598,16 @@ module ossa_simt_tb;
       default: launch_enable = 1'b1;
     endcase
 
-    // every launch made and the expected completions seen
+    // every launch made and the expected completions seen, with the counters read on the way
+    read_cycle = release_cycle;
+    read_issued = '0;
+    read_conflicts = '0;
     forever begin
       @(posedge clk);
       if (launches_made == launch_count && completions >= int'(status_words[1]))
         break;
+      if (cycle - read_cycle >= READ_INTERVAL)
+        read_counters();
     end
     finishing = 1'b1;
 
@@ -571,6 +627,7 @@ module ossa_simt_tb;
     end
 
     // ring status
+    read_counters();
     ring.read_status(status);
     $display("status read through the ring: warp_enable 0x%02x warp_error 0x%02x issued %0d conflict_stalls %0d",
              status[7:0], status[15:8], status[47:16], status[79:48]);
@@ -587,6 +644,8 @@ module ossa_simt_tb;
     if (status[79:48] > cycle - release_cycle)
       fail($sformatf("conflict_stalls reads %0d, more than the %0d cycles since the core reset", status[79:48],
                      cycle - release_cycle));
+    if (status[79:48] > conflict_limit[0])
+      fail($sformatf("conflict_stalls reads %0d, but the case allows %0d", status[79:48], conflict_limit[0]));
 
     // memory
     load_store.check_memory(mismatches);
