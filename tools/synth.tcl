@@ -43,7 +43,9 @@ link_design
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
-synthesize
+
+# The stages guide the equivalence proof and leave the netlist as it is.
+synthesize -stages $reports/stages
 report_results
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
