@@ -1,0 +1,62 @@
+# Continuous integration: the checks that run on every landing, each a step that passes or fails.
+# `make ci` runs them all, prints one line per step and ends with "N passed, N failed".
+
+CI_BUILD ?= build/ci
+SIGNOFF_CONFIG := signoff/ossa_simt.toml
+
+CI_STEPS := model lane function place equiv early floorplan gating vt
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/$$step.log 2>&1; then \
+	    echo "PASS  $$step  $$(( $$(date +%s) - start )) s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$step  $$(( $$(date +%s) - start )) s  (see $(CI_BUILD)/$$step.log)"; tail -n 15 $(CI_BUILD)/$$step.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# reference model and the committed cases
+ci-model:
+	python3 model/test_fp32.py
+	python3 model/test_ossa.py
+	python3 model/gen_cases.py --check
+
+# lane unit test
+ci-lane:
+	BUILD_DIR=$(CI_BUILD)/lane tests/lane/run.sh
+
+# the sign-off command's function checks on the RTL and the bench
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
+
+# synthesis, floorplan, scan and placement, which stop on unconstrained endpoints, unmatched constraints,
+# illegal macros and unconnected supplies
+ci-place:
+	$(MAKE) --no-print-directory place
+
+# equivalence of the placed netlist with the RTL
+ci-equiv: ci-place
+	$(MAKE) --no-print-directory equiv
+
+# constraints, exceptions and taps of the placed layout in both modes
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(CI_BUILD)/signoff_early
+
+# floorplan and scan targets of the placed layout and the flow's settings
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check
+
+# clock-gated share of flops and SLVT share of cells
+ci-gating: ci-place
+	python3 scripts/gated_share.py $(SYNTH_DIR)/ossa_simt.v
+
+ci-vt: ci-place
+	python3 scripts/vt_share.py $(PLACE_DIR)/placed.def
