@@ -18,7 +18,7 @@ check-vt:
 	python3 scripts/vt_share.py $(CHECKS_LAYOUT)
 
 check-power:
-	python3 scripts/power_ratio.py --netlist $(CHECKS_NETLIST) --jobs $(CHECKS_JOBS) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
+	python3 scripts/power_ratio.py --netlist $(CHECKS_NETLIST) --jobs $(CHECKS_JOBS) $(addprefix --spef ,$(CHECKS_SPEF))
 
 check-scan:
 	python3 scripts/scan_shift.py $(CHECKS_SCAN_NETLIST)

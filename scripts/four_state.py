@@ -2,6 +2,7 @@
 """Four-state simulation: no control output is unknown once both resets have acted."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -22,16 +23,18 @@ def main():
     setup = project.load()
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="gate-level netlist to simulate in place of the RTL")
-    parser.add_argument("--out", help="work folder (default build/checks/four_state/rtl or NETLIST)")
+    parser.add_argument("--out", help="work folder (default build/checks/four_state/rtl or FOLDER_NETLIST)")
     options = parser.parse_args()
 
-    name = Path(options.netlist).stem if options.netlist else "rtl"
-    work = Path(options.out or ROOT / "build" / "checks" / "four_state" / name).resolve()
+    name = "rtl"
+    if options.netlist:
+        name = "%s_%s" % (Path(os.path.abspath(options.netlist)).parent.name, Path(options.netlist).stem)
+    work = Path(os.path.abspath(options.out or ROOT / "build" / "checks" / "four_state" / name))
     work.mkdir(parents=True, exist_ok=True)
     try:
         models = cell_models.build(liberty.kit_files(macros=()), work / "cells.v")
         if options.netlist:
-            design = [str(Path(options.netlist).resolve())] + setup.macro_models
+            design = [os.path.abspath(options.netlist)] + setup.macro_models
         else:
             design = setup.rtl_with_models()
         absent = project.missing(design)
@@ -57,9 +60,18 @@ def main():
         print("four_state: %s cycles checked, %s with an unknown control output" % summary.groups())
     if missing:
         print("four_state: the stimulus did not reach: %s" % "; ".join(missing))
-    if result.returncode != 0 or not summary or missing or int(summary.group(2)) != 0 or int(summary.group(1)) == 0:
-        reason = (result.stderr or "").strip()[-300:]
-        print("four_state: FAIL%s (%s)" % (": " + reason if reason else "", log))
+    if not summary:
+        reason = "the simulation ended before its summary"
+    elif int(summary.group(2)) != 0:
+        reason = "a control output was unknown in %s of %s cycles" % (summary.group(2), summary.group(1))
+    elif missing or int(summary.group(1)) == 0:
+        reason = "the stimulus did not run to its end"
+    elif result.returncode != 0:
+        reason = "the simulation reported an error"
+    else:
+        reason = None
+    if reason:
+        print("four_state: FAIL: %s (%s)" % (reason, log))
         return 1
     print("four_state: PASS: no control output unknown after the resets acted (%s)" % name)
     return 0

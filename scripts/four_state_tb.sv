@@ -98,10 +98,13 @@ module four_state_tb;
       checked_cycles++;
       if ($isunknown(handshakes) || (checking_payloads && $isunknown(payloads))) begin
         unknown_cycles++;
-        if (unknown_cycles <= REPORT_LIMIT)
-          $display("four-state: unknown control output at %0.3f ns: fe_inst_ready %b fe_launch_ready %b fe_done_valid %b fe_done_warp %b fe_redirect_valid %b fe_redirect_warp %b ls_req_valid %b ls_req_store %b ls_ret_ready %b",
-                   $realtime, fe_inst_ready, fe_launch_ready, fe_done_valid, fe_done_warp, fe_redirect_valid,
-                   fe_redirect_warp, ls_req_valid, ls_req_store, ls_ret_ready);
+        if (unknown_cycles <= REPORT_LIMIT) begin
+          $write("four-state: unknown control output at %0.3f ns: fe_inst_ready %b fe_launch_ready %b ", $realtime,
+                 fe_inst_ready, fe_launch_ready);
+          $write("fe_done_valid %b fe_done_warp %b fe_redirect_valid %b fe_redirect_warp %b ", fe_done_valid,
+                 fe_done_warp, fe_redirect_valid, fe_redirect_warp);
+          $display("ls_req_valid %b ls_req_store %b ls_ret_ready %b", ls_req_valid, ls_req_store, ls_ret_ready);
+        end
       end
     end
   end

@@ -27,7 +27,6 @@ def main():
     parser.add_argument("--top", help="top module (default: the one that nothing instantiates)")
     parser.add_argument("--liberty", action="append", help="Liberty file (default: the kit's typical files)")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels in the groups of ungated flops")
-    parser.add_argument("--target", type=float, default=TARGET)
     options = parser.parse_args()
 
     try:
@@ -114,8 +113,8 @@ def main():
         print("gated_share: ungated flops by hierarchy (top ten of %d groups)" % len(groups))
         for group, count in groups.most_common(10):
             print("  %6d  %s" % (count, group))
-    verdict = "PASS" if share >= options.target else "FAIL"
-    print("gated_share: %s: %.2f%% of flops gated (target at least %.0f%%)" % (verdict, 100 * share, 100 * options.target))
+    verdict = "PASS" if share >= TARGET else "FAIL"
+    print("gated_share: %s: %.2f%% of flops gated (target at least %.0f%%)" % (verdict, 100 * share, 100 * TARGET))
     return 0 if verdict == "PASS" else 1
 
 

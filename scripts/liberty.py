@@ -61,7 +61,7 @@ def parse(path):
             elif cell is not None and group in ("pin", "bus") and len(stack) == 3:
                 pin = name
                 cell["pins"].setdefault(pin, "unknown")
-            elif cell is not None and group in ("ff", "latch", "ff_bank", "latch_bank", "statetable") and len(stack) == 3:
+            elif cell is not None and len(stack) == 3 and group in ("ff", "latch", "ff_bank", "latch_bank", "statetable"):
                 cell["sequential"].append(group)
         elif closing:
             if stack:

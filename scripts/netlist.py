@@ -296,7 +296,8 @@ class Parser:
                 while self.next()[1] != "endspecify":
                     pass
             elif value in BEHAVIOUR:
-                raise NetlistError("%s: module %s is not a structural netlist ('%s')" % (self.source, module.name, value))
+                raise NetlistError("%s: module %s is not a structural netlist ('%s')"
+                                   % (self.source, module.name, value))
             elif kind == "id":
                 self.next()
                 self.instance(module, value)

@@ -8,6 +8,8 @@ link_design $env(POWER_TOP)
 read_sdc $env(POWER_SDC)
 if {[info exists env(POWER_SPEF)] && $env(POWER_SPEF) ne ""} {
   read_spef $env(POWER_SPEF)
+  puts "nets [llength [get_nets *]]"
+  report_parasitic_annotation
 }
 
 # activity of the run's window

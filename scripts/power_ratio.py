@@ -50,13 +50,13 @@ def plain_spef(text, mapping):
     def replace(match):
         token = match.group(0)
         name, pin = token, ""
-        split = re.search(r"(?<!\\):(\w+)$", token)
+        split = re.search(r"(?<!\\):[^:]*$", token)
         if split:
             name, pin = token[:split.start()], token[split.start():]
         plain = mapping.get(name.replace("\\", ""))
         return token if plain is None else plain + pin
 
-    return re.sub(r"(?<=\s)\S*\\\S*", replace, text)
+    return re.sub(r"(?<=\s)[^\s*]\S*", replace, text)
 
 
 def figures(log_text):
@@ -74,16 +74,17 @@ def bench_passed(log_text):
 def run(command, log):
     result = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
-        raise CheckError("%s (%s)" % ((result.stderr or result.stdout).strip()[-400:], log))
+        message = (result.stderr or result.stdout).strip()[-400:] or "exit %d" % result.returncode
+        raise CheckError(message if str(log) in message else "%s (%s)" % (message, log))
 
 
 def window(name, work, plusargs):
-    """Run the bench on the RTL and read the run's measured window."""
-    log = work / ("rtl_%s.log" % name)
-    run([SIM4, work / "rtl.f", work.bench_top, log] + plusargs, log)
+    """Run the bench on the netlist without recording activity, and read the run's measured window."""
+    log = work / ("window_%s.log" % name)
+    run([SIM4, work / "gate.f", work.bench_top, log] + plusargs, log)
     text = log.read_text()
     if not bench_passed(text):
-        raise CheckError("run %s does not pass on the RTL (%s)" % (name, log))
+        raise CheckError("run %s does not pass on the netlist (%s)" % (name, log))
     found = figures(text)
     keys = ("%s_from_ns" % name, "%s_to_ns" % name)
     if not all(key in found for key in keys):
@@ -94,8 +95,8 @@ def window(name, work, plusargs):
     return start, end, found
 
 
-def activity(name, work, plusargs, start_ns, end_ns, rtl_figures):
-    """Simulate the netlist over the window and check that it behaved as the RTL did up to the window's end."""
+def activity(name, work, plusargs, start_ns, end_ns, window_figures):
+    """Simulate the netlist again up to the window's end, recording the activity from the window's start."""
     log = work / ("gate_%s.log" % name)
     saif = work / ("%s.saif" % name)
     start_ps = round(start_ns * 1000)
@@ -106,9 +107,9 @@ def activity(name, work, plusargs, start_ns, end_ns, rtl_figures):
     if "BENCH FAIL" in text:
         raise CheckError("run %s fails on the netlist before its window ends (%s)" % (name, log))
     for key, value in figures(text).items():
-        if rtl_figures.get(key) != value:
-            raise CheckError("run %s: FIGURE %s is %s on the netlist and %s on the RTL" % (name, key, value,
-                                                                                            rtl_figures.get(key)))
+        if window_figures.get(key) != value:
+            raise CheckError("run %s: FIGURE %s is %s in the activity run and %s in the first run"
+                             % (name, key, value, window_figures.get(key)))
     with open(saif) as handle:
         header = handle.read(2000)
     timescale = re.search(r"\(TIMESCALE\s+1\s*ps\s*\)", header)
@@ -148,6 +149,15 @@ def power(name, work, saif):
     if share < ANNOTATION_FLOOR:
         raise CheckError("run %s: the activity covers %.1f%% of the pins, below %.0f%% (%s)"
                          % (name, 100 * share, 100 * ANNOTATION_FLOOR, report))
+    if work.spef:
+        nets = re.search(r"^nets (\d+)", text, re.M)
+        unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+        partial = re.search(r"^Found (\d+) partially unannotated drivers", text, re.M)
+        if not nets or not unannotated or not partial:
+            raise CheckError("cannot read the parasitic annotation of %s (%s)" % (name, report))
+        if int(partial.group(1)) or int(unannotated.group(1)) > (1 - ANNOTATION_FLOOR) * int(nets.group(1)):
+            raise CheckError("run %s: the parasitics miss %s nets and part of %s, of %s (%s)"
+                             % (name, unannotated.group(1), partial.group(1), nets.group(1), report))
     macro = groups.get("Macro", [0.0] * 4)
     pad = groups.get("Pad", [0.0] * 4)
     cells = [total - m - p for total, m, p in zip(groups["Total"], macro, pad)]
@@ -162,8 +172,8 @@ def measure(name, work, stamp):
     if kept.get("stamp") == stamp and Path(kept.get("saif", "")).is_file():
         start, end, saif = kept["from_ns"], kept["to_ns"], Path(kept["saif"])
     else:
-        start, end, rtl_figures = window(name, work, plusargs)
-        saif = activity(name, work, plusargs, start, end, rtl_figures)
+        start, end, window_figures = window(name, work, plusargs)
+        saif = activity(name, work, plusargs, start, end, window_figures)
         record.write_text(json.dumps({"stamp": stamp, "from_ns": start, "to_ns": end, "saif": str(saif)}))
         kept = {}
     result = power(name, work, saif)
@@ -189,20 +199,21 @@ def main():
     parser.add_argument("--spef", help="parasitics of the netlist (final netlist only)")
     parser.add_argument("--runs", nargs="+", default=[REFERENCE] + list(LIMITS))
     parser.add_argument("--dut", default="dut", help="instance of the design in the bench")
-    parser.add_argument("--jobs", type=int, default=2, help="runs side by side (each simulation takes up to two cores)")
-    parser.add_argument("--out", help="work folder (default build/checks/power/NETLIST)")
+    parser.add_argument("--jobs", type=int, default=2, help="runs side by side (a simulation takes up to two cores)")
+    parser.add_argument("--out", help="work folder (default build/checks/power/FOLDER_NETLIST)")
     parser.add_argument("--reuse", action="store_true",
                         help="keep the activity of runs whose netlist, sources and bench are unchanged")
     options = parser.parse_args()
 
     netlist_path = Path(os.path.abspath(options.netlist))
-    work = Work(Path(os.path.abspath(options.out or ROOT / "build" / "checks" / "power" / netlist_path.stem)))
+    # the flow names every netlist ossa_simt.v, so the folder takes the netlist's folder name too
+    default = ROOT / "build" / "checks" / "power" / ("%s_%s" % (netlist_path.parent.name, netlist_path.stem))
+    work = Work(Path(os.path.abspath(options.out or default)))
     work.folder.mkdir(parents=True, exist_ok=True)
     try:
         if REFERENCE not in options.runs:
             raise CheckError("the runs must include %s, the full load" % REFERENCE)
-        inputs = [netlist_path, Path(options.sdc)] + [Path(path) for path in setup.rtl_with_models()
-                                                       + setup.bench_files]
+        inputs = [netlist_path, Path(options.sdc)] + [Path(path) for path in setup.macro_models + setup.bench_files]
         if options.spef:
             inputs.append(Path(options.spef))
         absent = project.missing(inputs)
@@ -220,8 +231,6 @@ def main():
         # RVT too, for the port drivers that the constraints name
         work.libraries = liberty.kit_files(vts=sorted({names[vt] for vt in vts} | {"RVT"}))
         models = cell_models.build(liberty.kit_files(macros=()), work / "cells.v")
-        write_list(work / "rtl.f", [models] + setup.rtl_with_models() + setup.bench_files,
-                   setup.include_dirs + setup.bench_include_dirs)
         write_list(work / "gate.f", [work / "netlist.v", models] + setup.macro_models + setup.bench_files,
                    setup.bench_include_dirs)
         work.top = setup.top
@@ -231,13 +240,13 @@ def main():
         work.sdc = Path(options.sdc).resolve()
         work.spef = work / "parasitics.spef" if options.spef else None
         work.reuse = options.reuse
-        simulated = [netlist_path, models] + [Path(path) for path in setup.rtl_with_models() + setup.bench_files]
+        simulated = [netlist_path, models] + [Path(path) for path in setup.macro_models + setup.bench_files]
         simulated += sorted(path for path in (ROOT / "tests" / "cases").rglob("*") if path.is_file())
         stamp = sha256(simulated + [SIM4, ACTIVITY])
         shown = netlist_path.relative_to(ROOT) if netlist_path.is_relative_to(ROOT) else netlist_path
         print("power_ratio: netlist %s, sources from %s" % (shown, setup.source))
 
-        # runs side by side, one thread each
+        # runs side by side
         results = {}
         failures = []
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
@@ -279,6 +288,10 @@ def main():
                  " (reused)" if result.get("reused") else ""))
     if reference <= 0:
         verdict = "FAIL"
+    left_out = [name for name in LIMITS if name not in options.runs]
+    if left_out and verdict == "PASS":
+        verdict = "INCOMPLETE"
+        print("power_ratio: not measured: %s" % ", ".join(left_out))
     (work / "power_ratio.json").write_text(json.dumps(summary, indent=1))
     print("power_ratio: %s: standard-cell power at the typical corner, macros left out%s"
           % (verdict, ", with parasitics" if options.spef else ", without parasitics (estimate)"))

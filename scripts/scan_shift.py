@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain of a scan-stitched netlist."""
 
 import argparse
+import os
 import random
 import re
 import subprocess
@@ -241,11 +242,12 @@ def main():
     parser.add_argument("--top", default=setup.top)
     parser.add_argument("--liberty", action="append", help="Liberty file (default: the kit's typical files)")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--out", help="work folder (default build/checks/scan/NETLIST)")
+    parser.add_argument("--out", help="work folder (default build/checks/scan/FOLDER_NETLIST)")
     options = parser.parse_args()
 
-    netlist_path = Path(options.netlist).resolve()
-    work = Path(options.out or ROOT / "build" / "checks" / "scan" / netlist_path.stem).resolve()
+    netlist_path = Path(os.path.abspath(options.netlist))
+    default = ROOT / "build" / "checks" / "scan" / ("%s_%s" % (netlist_path.parent.name, netlist_path.stem))
+    work = Path(os.path.abspath(options.out or default))
     work.mkdir(parents=True, exist_ok=True)
     try:
         absent = project.missing([netlist_path] + setup.macro_models)

@@ -28,7 +28,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="gate-level Verilog or DEF")
     parser.add_argument("--top", help="top module of a Verilog netlist")
-    parser.add_argument("--target", type=float, default=TARGET)
     options = parser.parse_args()
 
     try:
@@ -64,9 +63,9 @@ def main():
     for vt in ("L", "R", "SL", "SRAM"):
         print("vt_share: %-4s %7d cells  %6.2f%%" % (VT_NAMES[vt], by_vt[vt], 100 * by_vt[vt] / total))
     share = by_vt["SL"] / total
-    verdict = "PASS" if share <= options.target else "FAIL"
+    verdict = "PASS" if share <= TARGET else "FAIL"
     print("vt_share: %s: %.2f%% of %d standard cells are SLVT (target at most %.0f%%)"
-          % (verdict, 100 * share, total, 100 * options.target))
+          % (verdict, 100 * share, total, 100 * TARGET))
     return 0 if verdict == "PASS" else 1
 
 
