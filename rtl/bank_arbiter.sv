@@ -3,7 +3,8 @@
 // One access a cycle for one register bank, granted from request flops and driven onto the macro pins
 // in the same cycle. The write half of a read-merge-write pair comes first, then the lane writeback, the
 // load return path and the operand reads by the issue order of their collector units. The merge of a
-// partial row takes the old row straight off this bank's read bus in the cycle after its read.
+// partial row takes the old row straight off this bank's read bus in the cycle after its read. The
+// clock runs in every cycle with an access to a bank.
 module bank_arbiter (
   input  logic             clk,
   input  logic             rst,

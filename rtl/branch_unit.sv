@@ -4,7 +4,8 @@
 // at word {warp, level}. One operation is carried out at a time: a resolved BRA, whose taken mask is
 // collected from the condition rows of the collector's port register, or a SYNC or EXIT from issue.
 // A launch writes its warp's top directly. Redirects and completions leave through small queues whose
-// first entries drive the front-end outputs.
+// first entries drive the front-end outputs. The unit is clocked only while it has work, and its
+// operation state only during an operation or a launch.
 module branch_unit
   import ossa_pkg::*;
 (
@@ -71,16 +72,57 @@ module branch_unit
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  // Clocks
+
+  logic       se_valid;
+  logic       bra_complete;
+  logic       bra_row;
+  logic       busy;
+  logic [7:0] exited;
+  logic [1:0] redirect_valid;
+  logic       stack_active;
+  logic       stack_active_q;
+  logic       unit_clk;
+  logic       stack_clk;
+
+  // The unit is clocked while issue may hand it a SYNC or EXIT, while an operation or a launch is under
+  // way, and while a redirect or a completion is pending. Reset opens the gates.
+  assign stack_active = busy | se_valid | bra_complete | bra_row | (|launch_warp);
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (issue_open | stack_active | stack_active_q | (|redirect_valid) | (|exited) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // The operation state and the depths are clocked one cycle longer than an operation or a launch, for
+  // the lanes port cost that follows a new top.
+  clock_gate u_stack_gate (
+    .clk         (unit_clk),
+    .enable      (stack_active | stack_active_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stack_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      stack_active_q <= 1'b0;
+    end else begin
+      stack_active_q <= stack_active;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // SYNC and EXIT register
 
-  logic        se_valid;
   logic        se_taken;
   logic [2:0]  se_warp;
   logic        se_exit;
   logic [15:0] se_reconv;
   logic        se_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       se_valid <= 1'b0;
     end else begin
@@ -89,7 +131,7 @@ module branch_unit
   end
 
   clock_gate u_se_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (~se_valid & issue_open),
     .test_enable (scan_en),
     .gated_clk   (se_clk)
@@ -106,14 +148,12 @@ module branch_unit
   // ---------------------------------------------------------------------------------------------
   // BRA register, collecting the taken mask row by row
 
-  logic        bra_complete;
   logic        bra_taken_op;
   logic [2:0]  bra_warp;
   logic [31:0] bra_taken;
   logic [15:0] bra_pc;
   logic [15:0] bra_target;
   logic [15:0] bra_reconv;
-  logic        bra_row;
   logic        bra_clk;
   logic [3:0]  row_taken;
 
@@ -125,7 +165,7 @@ module branch_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stack_clk) begin
     if (rst) begin
       bra_complete <= 1'b0;
     end else if (bra_taken_op) begin
@@ -136,7 +176,7 @@ module branch_unit
   end
 
   clock_gate u_bra_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (bra_row),
     .test_enable (scan_en),
     .gated_clk   (bra_clk)
@@ -170,13 +210,11 @@ module branch_unit
   logic [2:0]  level;
   logic [3:0]  remain;
   logic [1:0]  redirect_count;
-  logic        busy;
 
   // stacks
   logic [7:0][15:0] top_pc;
   logic [7:0][15:0] top_reconv;
   logic [7:0][3:0]  depth;
-  logic [7:0]       exited;
 
   // stack memory
   logic        ram_ren;
@@ -431,7 +469,7 @@ module branch_unit
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stack_clk) begin
     if (rst) begin
       state <= IDLE;
       op_onehot <= '0;
@@ -473,7 +511,7 @@ module branch_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stack_clk) begin
     if (start) begin
       op_bra <= ~se_valid;
       op_warp <= se_valid ? se_warp : bra_warp;
@@ -493,7 +531,7 @@ module branch_unit
   assign se_taken = finish & ~op_bra;
   assign bra_taken_op = finish & op_bra;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stack_clk) begin
     if (rst) begin
       bra_credit <= 1'b0;
     end else begin
@@ -517,7 +555,7 @@ module branch_unit
     assign top_next = launch_warp[w] ? {launch_mask, launch_pc, PC_NONE} : apply_value;
 
     clock_gate u_top_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (launch_warp[w] | op_onehot[w]),
       .test_enable (scan_en),
       .gated_clk   (top_clk)
@@ -531,7 +569,7 @@ module branch_unit
 
     // The lanes port cost of the mask follows a cycle later. A warp issues nothing that soon after a
     // launch or a stack change.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stack_clk) begin
       if (rst) begin
         cost_due <= 1'b0;
       end else begin
@@ -540,7 +578,7 @@ module branch_unit
     end
 
     clock_gate u_cost_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (cost_due),
       .test_enable (scan_en),
       .gated_clk   (cost_clk)
@@ -556,10 +594,9 @@ module branch_unit
     assign top_cost[w] = cost;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stack_clk) begin
     if (rst) begin
       depth <= '0;
-      exited <= '0;
       warp_error <= '0;
       warp_stop <= '0;
     end else begin
@@ -570,7 +607,6 @@ module branch_unit
           depth[w] <= apply_depth;
         end
       end
-      exited <= (exited | (exit_done ? op_onehot : 8'd0)) & ~warp_done & ~launch_warp;
       warp_error <= warp_error | (stop ? op_onehot : 8'd0);
       warp_stop <= stop ? op_onehot : 8'd0;
     end
@@ -579,14 +615,24 @@ module branch_unit
   // ---------------------------------------------------------------------------------------------
   // Redirect queue
 
-  logic [1:0]       redirect_valid;
   logic [1:0][18:0] redirect_entry;
   logic             redirect_pop;
   logic             redirect_open;
+  logic             redirect_clk;
 
   assign redirect_pop = redirect_valid[0] & fe_redirect_ready;
 
-  always_ff @(posedge clk) begin
+  // The queue is clocked while it holds an entry or an operation could add one. Reset opens the gate.
+  assign redirect_open = (|redirect_valid) | busy | rst;
+
+  clock_gate u_redirect_gate (
+    .clk         (unit_clk),
+    .enable      (redirect_open),
+    .test_enable (scan_en),
+    .gated_clk   (redirect_clk)
+  );
+
+  always_ff @(posedge redirect_clk) begin
     if (rst) begin
       redirect_valid <= '0;
       redirect_count <= '0;
@@ -600,21 +646,15 @@ module branch_unit
     end
   end
 
-  // the queue is clocked while it holds an entry or an operation could add one
-  assign redirect_open = (|redirect_valid) | busy;
-
-  logic redirect_clk;
-
-  clock_gate u_redirect_gate (
-    .clk         (clk),
-    .enable      (redirect_open),
-    .test_enable (scan_en),
-    .gated_clk   (redirect_clk)
-  );
-
+  // The first entry takes only entries that hold a redirect, and its warp field is reset, so that
+  // fe_redirect_warp is known from reset on.
   always_ff @(posedge redirect_clk) begin
     if (redirect_pop) begin
-      redirect_entry[0] <= (redirect_push & ~redirect_valid[1]) ? {op_warp, redirect_pc} : redirect_entry[1];
+      if (redirect_valid[1]) begin
+        redirect_entry[0] <= redirect_entry[1];
+      end else if (redirect_push) begin
+        redirect_entry[0] <= {op_warp, redirect_pc};
+      end
       redirect_entry[1] <= {op_warp, redirect_pc};
     end else if (redirect_push) begin
       if (redirect_valid[0]) begin
@@ -622,6 +662,9 @@ module branch_unit
       end else begin
         redirect_entry[0] <= {op_warp, redirect_pc};
       end
+    end
+    if (rst) begin
+      redirect_entry[0][18:16] <= '0;
     end
   end
 
@@ -640,18 +683,30 @@ module branch_unit
   logic [1:0][2:0] done_entry;
   logic            done_pop;
   logic            done_push;
+  logic            done_clk;
 
   assign complete = exited & ~queued & ~busy_seen;
   assign complete_pick = lowest8(complete);
   assign done_push = (|complete) & ~done_valid[1];
   assign done_pop = done_valid[0] & fe_done_ready;
 
-  always_ff @(posedge clk) begin
+  // A warp waits here from its last EXIT to its completion. The work per warp is sampled from the
+  // operation with that EXIT on, so busy_seen is current once the warp has exited. Reset opens the gate.
+  clock_gate u_done_gate (
+    .clk         (unit_clk),
+    .enable      ((|exited) | busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
     if (rst) begin
+      exited <= '0;
       busy_seen <= '1;
       queued <= '0;
       done_valid <= '0;
     end else begin
+      exited <= (exited | (exit_done ? op_onehot : 8'd0)) & ~warp_done & ~launch_warp;
       busy_seen <= warp_busy;
       queued <= (queued | (done_push ? complete_pick : 8'd0)) & ~(done_pop ? (8'd1 << done_entry[0]) : 8'd0);
       if (done_pop) begin
@@ -662,9 +717,14 @@ module branch_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // as in the redirect queue, fe_done_warp is known from reset on
+  always_ff @(posedge done_clk) begin
     if (done_pop) begin
-      done_entry[0] <= (done_push & ~done_valid[1]) ? encode8(complete_pick) : done_entry[1];
+      if (done_valid[1]) begin
+        done_entry[0] <= done_entry[1];
+      end else if (done_push) begin
+        done_entry[0] <= encode8(complete_pick);
+      end
       done_entry[1] <= encode8(complete_pick);
     end else if (done_push) begin
       if (done_valid[0]) begin
@@ -672,6 +732,9 @@ module branch_unit
       end else begin
         done_entry[0] <= encode8(complete_pick);
       end
+    end
+    if (rst) begin
+      done_entry[0] <= '0;
     end
   end
 

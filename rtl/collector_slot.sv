@@ -3,12 +3,12 @@
 // The slot requests the rows of its register in ascending order, one request register at a time, while
 // fewer than two granted rows wait for dispatch. A granted row arrives on the bank read bus in the next
 // cycle and either dispatches straight from the bus or is written into one of two row buffers, which are
-// used in turn. Buffer words load under their own clock gates, enabled one cycle ahead from flops.
+// used in turn. Buffer words load under their own clock gates, enabled one cycle ahead from flops. The
+// slot runs on its unit's clock.
 module collector_slot (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
-  input  logic              live,
 
   // unit loaded by issue
   input  logic              load,
@@ -80,17 +80,8 @@ module collector_slot (
     return index;
   endfunction
 
-  // request register and counts, clocked while the unit holds an instruction or may take one
-  logic slot_clk;
-
-  clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (live),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk) begin
+  // request register and counts
+  always_ff @(posedge clk) begin
     if (rst) begin
       request <= '0;
       to_request <= '0;
@@ -126,7 +117,7 @@ module collector_slot (
     end
   end
 
-  always_ff @(posedge slot_clk) begin
+  always_ff @(posedge clk) begin
     if (~request_valid | granted) begin
       request_row <= row_index(next_row);
     end

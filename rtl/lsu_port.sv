@@ -4,7 +4,8 @@
 // drives the ls_req outputs, so the east edge sees only flops. The collector holds one credit per
 // entry. The load table keeps warp, destination, mask and the rows still to be written of each load,
 // indexed by tag. Returns enter a staging register and a two-entry queue, and ls_ret_ready is computed
-// a cycle ahead so that a return it admits always finds room.
+// a cycle ahead so that a return it admits always finds room. The port is clocked only while a row, a
+// load or a return is on its way.
 module lsu_port
   import ossa_pkg::*;
 (
@@ -42,6 +43,7 @@ module lsu_port
   output logic         credit,
 
   // load table
+  input  logic         issue_open,
   input  logic [7:0]   alloc,
   input  logic [2:0]   alloc_warp,
   input  logic [4:0]   alloc_dst,
@@ -69,6 +71,22 @@ module lsu_port
 );
 
   // ---------------------------------------------------------------------------------------------
+  // Port clock
+
+  logic [2:0] queue_open;
+  logic [7:0] table_valid;
+  logic       port_clk;
+
+  // The port is clocked while a request row is queued or on its way, while a load may be issued or
+  // is in the table, and while ls_ret_ready is low. Reset opens the gate.
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (queue_open[0] | mem_coming | issue_open | (|table_valid) | load_clear | ~ls_ret_ready | rst),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
   // Request queue
 
   typedef struct packed {
@@ -82,7 +100,6 @@ module lsu_port
   } request_t;
 
   logic [2:0]     queue_valid;
-  logic [2:0]     queue_open;
   request_t [2:0] queue;
   request_t [2:0] queue_next;
   request_t       incoming;
@@ -104,7 +121,7 @@ module lsu_port
     for (int e = 0; e < 3; e++) begin
       if (push & ~shifted[e] & (e == 0 || shifted[e == 0 ? 0 : e - 1])) begin
         queue_next[e] = incoming;
-      end else if (pop & (e < 2)) begin
+      end else if (pop & (e < 2) & queue_valid[e == 2 ? 2 : e + 1]) begin
         queue_next[e] = queue[e == 2 ? 2 : e + 1];
       end else begin
         queue_next[e] = queue[e];
@@ -112,7 +129,7 @@ module lsu_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       queue_valid <= '0;
       queue_open <= '0;
@@ -130,18 +147,28 @@ module lsu_port
   for (genvar e = 0; e < 3; e++) begin : g_request
     logic entry_clk;
 
-    // An entry is clocked while it or one behind it holds a row, or while a row is on its way.
+    // An entry is clocked while it or one behind it holds a row, or while a row is on its way. Reset
+    // opens the gate.
     clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (queue_open[e]),
+      .clk         (port_clk),
+      .enable      (queue_open[e] | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     request_t held;
 
+    // An entry takes only rows that are held, and the head's control fields are reset, so that the
+    // ls_req outputs other than address and data are known from reset on.
     always_ff @(posedge entry_clk) begin
       held <= queue_next[e];
+      if (rst && e == 0) begin
+        held.store <= 1'b0;
+        held.tag <= '0;
+        held.warp <= '0;
+        held.row <= '0;
+        held.mask <= '0;
+      end
     end
 
     assign queue[e] = held;
@@ -159,7 +186,6 @@ module lsu_port
   // ---------------------------------------------------------------------------------------------
   // Load table
 
-  logic [7:0]       table_valid;
   logic [7:0]       table_fill;
   logic [7:0][2:0]  table_warp;
   logic [7:0][4:0]  table_dst;
@@ -177,7 +203,7 @@ module lsu_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       table_valid <= '0;
       table_fill <= '0;
@@ -191,11 +217,11 @@ module lsu_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     written_row <= 8'd1 << written_row_index;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     load_clear_warp <= '0;
     load_clear_dst <= '0;
     for (int e = 0; e < 8; e++) begin
@@ -211,7 +237,7 @@ module lsu_port
     logic rows_clk;
 
     clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (port_clk),
       .enable      (table_fill[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -229,7 +255,7 @@ module lsu_port
     end
 
     clock_gate u_rows_gate (
-      .clk         (clk),
+      .clk         (port_clk),
       .enable      (table_fill[e] | written_entry[e]),
       .test_enable (scan_en),
       .gated_clk   (rows_clk)
@@ -272,7 +298,7 @@ module lsu_port
   assign transfer = ls_ret_valid & ls_ret_ready;
   assign count_next = 2'(return_full[0]) + 2'(return_full[1]) + 2'(stage_valid) - 2'(return_pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       ls_ret_ready <= 1'b0;
       stage_valid <= 1'b0;
@@ -296,7 +322,7 @@ module lsu_port
 
   // Returns arrive only for loads in the table, so the stage is clocked only while one is pending.
   clock_gate u_stage_gate (
-    .clk         (clk),
+    .clk         (port_clk),
     .enable      (stage_open),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
@@ -312,7 +338,7 @@ module lsu_port
     logic entry_clk;
 
     clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (port_clk),
       .enable      (stage_target[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

@@ -5,6 +5,8 @@
 // branch port for LD, ST and BRA, each serving its units in issue order. The dispatch of a row is
 // decided one cycle ahead and registered, so that lane loads and operand selects come from flops and
 // the bank read bus passes only the bus select and the slot or buffer select on its way to the lanes.
+// Only a unit that holds an instruction, and the one that takes the next, is clocked, each under a gate
+// of its own in front of its slot and buffer gates.
 module operand_collector
   import ossa_pkg::*;
 #(
@@ -90,6 +92,25 @@ module operand_collector
 );
 
   // ---------------------------------------------------------------------------------------------
+  // Collector clock
+
+  logic [2:0] cu_valid;
+  logic [3:0] wb_count;
+  logic [1:0] lsu_count;
+  logic       bra_free;
+  logic       collector_clk;
+
+  // The collector is clocked while a warp could issue or a unit holds an instruction, and until the
+  // credits of its last rows are back: writeback entries, the port register, request queue entries
+  // and the branch unit. Reset opens the gate.
+  clock_gate u_collector_gate (
+    .clk         (clk),
+    .enable      (issue_open | (|cu_valid) | (wb_count != 4'd0) | mem_valid | (lsu_count != 2'd3) | ~bra_free | rst),
+    .test_enable (scan_en),
+    .gated_clk   (collector_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
   // Collector units
 
   typedef struct packed {
@@ -108,7 +129,6 @@ module operand_collector
     logic [2:0]      tag;
   } unit_t;
 
-  logic [2:0]        cu_valid;
   unit_t [2:0]       cu;
   logic [2:0][7:0]   cu_remaining;
   logic [2:0]        cu_new;
@@ -118,23 +138,37 @@ module operand_collector
   logic [2:0]        lane_decide;
   logic [2:0]        mem_decide;
   logic [2:0][7:0]   decide_row;
+  logic [2:0]        unit_next;
+  logic [2:0]        unit_clk;
 
   assign cu_busy = cu_valid;
 
-  for (genvar u = 0; u < 3; u++) begin : g_unit
-    logic unit_clk;
+  // issue takes the lowest free unit
+  assign unit_next = ~cu_valid & (cu_valid + 3'd1);
 
-    // A free unit takes the issue bus in every cycle in which a warp could issue.
+  for (genvar u = 0; u < 3; u++) begin : g_unit
+    logic load_clk;
+
+    // A unit is clocked while it holds an instruction, and the next free one while a warp could issue.
+    // Reset opens the gate.
     clock_gate u_unit_gate (
       .clk         (clk),
+      .enable      (cu_valid[u] | (issue_open & unit_next[u]) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (unit_clk[u])
+    );
+
+    // The next free unit takes the issue bus in every cycle in which a warp could issue.
+    clock_gate u_load_gate (
+      .clk         (unit_clk[u]),
       .enable      (~cu_valid[u] & issue_open),
       .test_enable (scan_en),
-      .gated_clk   (unit_clk)
+      .gated_clk   (load_clk)
     );
 
     unit_t unit_q;
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge load_clk) begin
       unit_q <= '{warp: issue_warp, opcode: issue_inst.opcode, lane: issue_inst.lane, ld: issue_inst.ld,
                   st: issue_inst.st, bra: issue_inst.bra, dst: issue_inst.dst,
                   regs: {src_c_of(issue_inst.low), src_b_of(issue_inst.low), issue_inst.src_a},
@@ -147,11 +181,10 @@ module operand_collector
 
   // validity and issue order
   logic [2:0][2:0] age;
-  logic [2:0]      unit_live;
 
   // age[u][v], kept for u != v: unit u was loaded before unit v
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collector_clk) begin
     if (rst) begin
       cu_valid <= '0;
       cu_new <= '0;
@@ -178,21 +211,10 @@ module operand_collector
     end
   end
 
-  // A unit's control is clocked while it holds an instruction or may take one. Reset opens the gate.
-  assign unit_live = cu_valid | {3{issue_open | rst}};
-
   for (genvar u = 0; u < 3; u++) begin : g_remaining
-    logic remaining_clk;
     logic [7:0] rows;
 
-    clock_gate u_remaining_gate (
-      .clk         (clk),
-      .enable      (unit_live[u]),
-      .test_enable (scan_en),
-      .gated_clk   (remaining_clk)
-    );
-
-    always_ff @(posedge remaining_clk) begin
+    always_ff @(posedge unit_clk[u]) begin
       if (rst) begin
         rows <= '0;
       end else if (issue_cu[u]) begin
@@ -240,10 +262,9 @@ module operand_collector
       end
 
       collector_slot u_slot (
-        .clk         (clk),
+        .clk         (unit_clk[u]),
         .rst         (rst),
         .scan_en     (scan_en),
-        .live        (unit_live[u]),
         .load        (issue_cu[u]),
         .load_reads  (i == 0 ? issue_inst.reads_a : (i == 1 ? issue_inst.reads_b : issue_inst.reads_c)),
         .load_rows   (rows_active(issue_mask)),
@@ -304,9 +325,6 @@ module operand_collector
   logic [3:0]           mem_addr_enable;
   logic [3:0]           mem_data_enable;
 
-  logic [3:0] wb_count;
-  logic [1:0] lsu_count;
-  logic       bra_free;
   logic       lane_partial_now;
 
   logic [2:0] lane_candidate;
@@ -488,7 +506,7 @@ module operand_collector
   // ---------------------------------------------------------------------------------------------
   // Lanes port
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collector_clk) begin
     if (rst) begin
       lane_dispatch <= 1'b0;
       lane_load <= '0;
@@ -509,7 +527,7 @@ module operand_collector
   assign lane_open = |(cu_valid & {cu[2].lane, cu[1].lane, cu[0].lane});
 
   clock_gate u_lane_gate (
-    .clk         (clk),
+    .clk         (collector_clk),
     .enable      (lane_open),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
@@ -577,7 +595,7 @@ module operand_collector
 
   assign lsu_take = mem_go & (mem_kind_ld | mem_kind_st);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collector_clk) begin
     if (rst) begin
       mem_dispatch <= 1'b0;
       mem_addr_enable <= '0;
@@ -603,7 +621,7 @@ module operand_collector
   assign mem_open = |(cu_valid & ~{cu[2].lane, cu[1].lane, cu[0].lane});
 
   clock_gate u_mem_gate (
-    .clk         (clk),
+    .clk         (collector_clk),
     .enable      (mem_open),
     .test_enable (scan_en),
     .gated_clk   (mem_clk)
@@ -660,7 +678,7 @@ module operand_collector
 
   assign mem_coming = mem_dispatch & (mem_send_ld | mem_send_st);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collector_clk) begin
     if (rst) begin
       mem_valid <= 1'b0;
     end else begin
@@ -669,7 +687,7 @@ module operand_collector
   end
 
   clock_gate u_mem_meta_gate (
-    .clk         (clk),
+    .clk         (collector_clk),
     .enable      (mem_dispatch),
     .test_enable (scan_en),
     .gated_clk   (mem_meta_clk)
@@ -692,14 +710,14 @@ module operand_collector
     logic data_clk;
 
     clock_gate u_addr_gate (
-      .clk         (clk),
+      .clk         (collector_clk),
       .enable      (mem_addr_enable[j]),
       .test_enable (scan_en),
       .gated_clk   (addr_clk)
     );
 
     clock_gate u_data_gate (
-      .clk         (clk),
+      .clk         (collector_clk),
       .enable      (mem_data_enable[j]),
       .test_enable (scan_en),
       .gated_clk   (data_clk)

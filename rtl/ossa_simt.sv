@@ -212,6 +212,20 @@ module ossa_simt #(
   logic [4:0]        load_clear_dst;
 
   // ---------------------------------------------------------------------------------------------
+  // Clock of the banks
+
+  logic banks_clk;
+
+  // The bank arbiters and the macro selects are clocked in cycles with a bank access. Reset opens the
+  // gate.
+  clock_gate u_banks_gate (
+    .clk         (clk),
+    .enable      ((|bank_ce) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (banks_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
   // Units
 
   warp_scheduler u_scheduler (
@@ -327,7 +341,7 @@ module ossa_simt #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     bank_arbiter u_arbiter (
-      .clk           (clk),
+      .clk           (banks_clk),
       .rst           (rst),
       .scan_en       (scan_en),
       .slot_request  (bank_request[b]),
@@ -355,12 +369,13 @@ module ossa_simt #(
   end
 
   register_file u_register_file (
-    .clk     (clk),
-    .ce      (bank_ce),
-    .we      (bank_we),
-    .address (bank_address),
-    .wdata   (bank_wdata),
-    .bus     (bank_bus)
+    .clk        (clk),
+    .select_clk (banks_clk),
+    .ce         (bank_ce),
+    .we         (bank_we),
+    .address    (bank_address),
+    .wdata      (bank_wdata),
+    .bus        (bank_bus)
   );
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
@@ -454,6 +469,7 @@ module ossa_simt #(
     .mem_addr          (mem_addr),
     .mem_data          (mem_data),
     .credit            (lsu_credit),
+    .issue_open        (issue_open),
     .alloc             (issue_lt),
     .alloc_warp        (new_warp),
     .alloc_dst         (new_dst),

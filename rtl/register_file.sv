@@ -1,6 +1,7 @@
 // Register file: four banks of two macros, one read bus per bank
 module register_file (
   input  logic              clk,
+  input  logic              select_clk,
   input  logic [3:0]        ce,
   input  logic [3:0]        we,
   input  logic [3:0][8:0]   address,
@@ -31,8 +32,8 @@ module register_file (
       .rdata (rdata_high)
     );
 
-    // macro of the last access
-    always_ff @(posedge clk) begin
+    // macro of the last access, on a clock that runs in every cycle with an access
+    always_ff @(posedge select_clk) begin
       high_selected <= address[b][8];
     end
 

@@ -5,7 +5,8 @@
 // issue can make worse (scoreboard, pending slot reads, its lane instruction) are evaluated a cycle
 // ahead into cand, and a warp that issued sits out the next cycle so that cand is never stale. The
 // select loop then combines cand with the shared resources and picks the oldest ready warp by an age
-// matrix over the buffer heads.
+// matrix over the buffer heads. The issue logic is clocked only while a warp runs, and each warp's own
+// registers only while that warp runs. No register sits behind more than two clock gates.
 module warp_scheduler
   import ossa_pkg::*;
 (
@@ -85,6 +86,8 @@ module warp_scheduler
   logic [7:0] launch_ready_next;
   logic       launch_open;
   logic       launch_clk;
+  logic       state_open;
+  logic       state_clk;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -95,7 +98,17 @@ module warp_scheduler
   assign running_next = (running | launch_transfer) & ~warp_done & ~warp_stop;
   assign launch_ready_next = ~running & ~stopped & ~launch_transfer & warp_enable;
 
-  always_ff @(posedge clk) begin
+  // The warp state is clocked while a warp runs, is enabled or can be launched. Reset opens the gate.
+  assign state_open = (|running) | (|warp_enable) | launch_open | rst;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_open),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       running <= '0;
       stopped <= '0;
@@ -112,7 +125,7 @@ module warp_scheduler
   end
 
   clock_gate u_launch_gate (
-    .clk         (clk),
+    .clk         (state_clk),
     .enable      (launch_open),
     .test_enable (scan_en),
     .gated_clk   (launch_clk)
@@ -128,6 +141,7 @@ module warp_scheduler
 
   logic [7:0]      inst_transfer;
   logic [7:0][1:0] stage_target;
+  logic [7:0][1:0] stage_target_next;
   logic [7:0]      stage_valid;
   logic [7:0]      inst_ready_next;
   logic            inst_open;
@@ -148,26 +162,23 @@ module warp_scheduler
       stage_valid[w] = |stage_target[w];
       count_next[w] = count[w] + 2'(stage_valid[w]) - 2'(grant[w]);
       inst_ready_next[w] = running_next[w] & ((3'(count_next[w]) + 3'(inst_transfer[w])) < 3'd2);
+      stage_target_next[w][0] = inst_transfer[w] & ~(wr_ptr[w] ^ stage_valid[w]);
+      stage_target_next[w][1] = inst_transfer[w] & (wr_ptr[w] ^ stage_valid[w]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
-      stage_target <= '0;
       fe_inst_ready <= '0;
       inst_open <= 1'b0;
     end else begin
-      for (int w = 0; w < 8; w++) begin
-        stage_target[w][0] <= inst_transfer[w] & ~(wr_ptr[w] ^ stage_valid[w]);
-        stage_target[w][1] <= inst_transfer[w] & (wr_ptr[w] ^ stage_valid[w]);
-      end
       fe_inst_ready <= inst_ready_next;
       inst_open <= |inst_ready_next;
     end
   end
 
   clock_gate u_stage_gate (
-    .clk         (clk),
+    .clk         (state_clk),
     .enable      (inst_open),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
@@ -181,6 +192,32 @@ module warp_scheduler
   assign stage_inst = predecode(stage_op, stage_warp);
 
   // ---------------------------------------------------------------------------------------------
+  // Issue clocks
+
+  logic       select_clk;
+  logic [7:0] warp_clk;
+
+  // Every event that the issue logic waits for belongs to a running warp, so its registers have
+  // settled when these gates close. The one exception is a load that returns after its warp stopped
+  // on a stack overflow. Its scoreboard clear is dropped, and only a core reset, which opens the gates,
+  // lets that warp run again.
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      ((|running) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  for (genvar w = 0; w < 8; w++) begin : g_warp
+    clock_gate u_warp_gate (
+      .clk         (select_clk),
+      .enable      (running[w] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (warp_clk[w])
+    );
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Instruction buffers
 
   inst_t [7:0][1:0] entry;
@@ -191,7 +228,7 @@ module warp_scheduler
       logic entry_clk;
 
       clock_gate u_entry_gate (
-        .clk         (clk),
+        .clk         (select_clk),
         .enable      (stage_target[w][e]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
@@ -207,18 +244,31 @@ module warp_scheduler
     end
 
     assign head[w] = rd_ptr[w] ? entry[w][1] : entry[w][0];
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      count <= '0;
-    end else begin
-      wr_ptr <= wr_ptr ^ stage_valid;
-      rd_ptr <= rd_ptr ^ grant;
-      count <= count_next;
+    // staging target, pointers and fill
+    logic [1:0] target;
+    logic       write_pointer;
+    logic       read_pointer;
+    logic [1:0] fill;
+
+    always_ff @(posedge warp_clk[w]) begin
+      if (rst) begin
+        target <= '0;
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        fill <= '0;
+      end else begin
+        target <= stage_target_next[w];
+        write_pointer <= write_pointer ^ stage_valid[w];
+        read_pointer <= read_pointer ^ grant[w];
+        fill <= count_next[w];
+      end
     end
+
+    assign stage_target[w] = target;
+    assign wr_ptr[w] = write_pointer;
+    assign rd_ptr[w] = read_pointer;
+    assign count[w] = fill;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -233,7 +283,6 @@ module warp_scheduler
   logic             load_clear_q;
   logic [2:0]       load_clear_warp_q;
   logic [4:0]       load_clear_dst_q;
-  logic [7:0]       board_enable;
   logic [7:0]       board_enable_next;
   logic [7:0][31:0] board;
   logic [7:0][31:0] board_set;
@@ -258,21 +307,19 @@ module warp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (rst) begin
       set_valid <= 1'b0;
       lane_clear_q <= 1'b0;
       load_clear_q <= 1'b0;
-      board_enable <= '0;
     end else begin
       set_valid <= issue_any & sel.writes;
       lane_clear_q <= lane_clear;
       load_clear_q <= load_clear;
-      board_enable <= board_enable_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     set_warp <= issue_warp;
     set_dst <= sel.dst;
     lane_clear_warp_q <= lane_clear_warp;
@@ -282,12 +329,21 @@ module warp_scheduler
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_board
+    logic board_enable;
     logic board_clk;
+
+    always_ff @(posedge warp_clk[w]) begin
+      if (rst) begin
+        board_enable <= 1'b0;
+      end else begin
+        board_enable <= board_enable_next[w];
+      end
+    end
 
     // Reset opens the gate so that the row clears.
     clock_gate u_board_gate (
-      .clk         (clk),
-      .enable      (board_enable[w] | rst),
+      .clk         (select_clk),
+      .enable      (board_enable | rst),
       .test_enable (scan_en),
       .gated_clk   (board_clk)
     );
@@ -344,18 +400,34 @@ module warp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (rst) begin
-      cand <= '0;
       issue_open <= 1'b0;
-      issued_last <= '0;
-      lane_busy <= '0;
     end else begin
-      cand <= cand_next;
       issue_open <= |cand_next;
-      issued_last <= grant;
-      lane_busy <= (lane_busy | (grant & {8{sel.lane}})) & ~lane_clear_now;
     end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_cand
+    logic candidate;
+    logic issued;
+    logic lane_pending;
+
+    always_ff @(posedge warp_clk[w]) begin
+      if (rst) begin
+        candidate <= 1'b0;
+        issued <= 1'b0;
+        lane_pending <= 1'b0;
+      end else begin
+        candidate <= cand_next[w];
+        issued <= grant[w];
+        lane_pending <= (lane_pending | (grant[w] & sel.lane)) & ~lane_clear_now[w];
+      end
+    end
+
+    assign cand[w] = candidate;
+    assign issued_last[w] = issued;
+    assign lane_busy[w] = lane_pending;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -450,24 +522,48 @@ module warp_scheduler
   // ---------------------------------------------------------------------------------------------
   // Ages, head waits, lanes port reservation, previous destination bank
 
-  logic [7:0] new_head;
-  logic [7:0] from_buffer;
+  logic [7:0]      new_head;
+  logic [7:0]      from_buffer;
+  logic [7:0][4:0] waited_next;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       from_buffer[w] = grant[w] & (count[w] == 2'd2);
       new_head[w] = ((count[w] == 2'd0) & stage_valid[w]) | (grant[w] & ((count[w] == 2'd2) | stage_valid[w]));
+
+      // Only cycles held back by the destination-bank rule count towards its waiver. Under full
+      // load every head waits longer than the waiver in the queue of ready warps.
+      if (grant[w] | (count[w] == 2'd0)) begin
+        waited_next[w] = '0;
+      end else if (bank_held[w] & ~waited[w][4]) begin
+        waited_next[w] = waited[w] + 5'd1;
+      end else begin
+        waited_next[w] = waited[w];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar w = 0; w < 8; w++) begin : g_wait
+    logic [4:0] cycles;
+
+    always_ff @(posedge warp_clk[w]) begin
+      if (rst) begin
+        cycles <= '0;
+      end else begin
+        cycles <= waited_next[w];
+      end
+    end
+
+    assign waited[w] = cycles;
+  end
+
+  always_ff @(posedge select_clk) begin
     if (rst) begin
       for (int i = 0; i < 8; i++) begin
         for (int j = i + 1; j < 8; j++) begin
           age[i][j] <= 1'b0;
         end
       end
-      waited <= '0;
       reserve <= '0;
       reserve_used <= 1'b0;
       prev_valid <= 1'b0;
@@ -482,16 +578,6 @@ module warp_scheduler
           end else if (new_head[j]) begin
             age[i][j] <= 1'b1;
           end
-        end
-      end
-
-      // Only cycles held back by the destination-bank rule count towards its waiver. Under full
-      // load every head waits longer than the waiver in the queue of ready warps.
-      for (int w = 0; w < 8; w++) begin
-        if (grant[w] | (count[w] == 2'd0)) begin
-          waited[w] <= '0;
-        end else if (bank_held[w] & ~waited[w][4]) begin
-          waited[w] <= waited[w] + 5'd1;
         end
       end
 
@@ -513,7 +599,7 @@ module warp_scheduler
   logic count_clk;
   logic conflict_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (rst) begin
       issued_step <= 1'b0;
       conflict_step <= 1'b0;
@@ -524,14 +610,14 @@ module warp_scheduler
   end
 
   clock_gate u_issued_gate (
-    .clk         (clk),
+    .clk         (select_clk),
     .enable      (issued_step | rst),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   clock_gate u_conflict_gate (
-    .clk         (clk),
+    .clk         (select_clk),
     .enable      (conflict_step | rst),
     .test_enable (scan_en),
     .gated_clk   (conflict_clk)

@@ -4,7 +4,8 @@
 // five cycles later from the lane result registers, and the head requests its bank. Load returns come
 // from the load-store port one at a time through a single register. A full row is one write, and a
 // partial row is an old-row read followed by the merged write, which the bank arbiter completes by itself
-// in the next cycle. Bank requests are registered, so they reach the arbiters straight from flops.
+// in the next cycle. Bank requests are registered, so they reach the arbiters straight from flops. The
+// unit is clocked only while a row is in the lanes, in the queue or in the load return register.
 module writeback
   import ossa_pkg::*;
 #(
@@ -64,13 +65,27 @@ module writeback
 );
 
   // ---------------------------------------------------------------------------------------------
+  // Unit clock
+
+  logic [7:0]        full;
+  logic [4:0]        arrive;
+  logic              load_valid;
+  logic              unit_clk;
+
+  // Rows in the lanes count in arrive. Reset opens the gate.
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (dispatch | (|arrive) | (|full) | return_valid | load_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
   // Lane result queue
 
   logic [7:0]        meta_tail;
   logic [7:0]        data_tail;
   logic [7:0]        head;
-  logic [7:0]        full;
-  logic [4:0]        arrive;
   logic              lane_half;
 
   logic [7:0][2:0]   entry_warp;
@@ -94,14 +109,14 @@ module writeback
     logic data_clk;
 
     clock_gate u_meta_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (dispatch & meta_tail[e]),
       .test_enable (scan_en),
       .gated_clk   (meta_clk)
     );
 
     clock_gate u_data_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (arrive[4] & data_tail[e]),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
@@ -203,7 +218,7 @@ module writeback
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       meta_tail <= 8'd1;
       data_tail <= 8'd1;
@@ -229,7 +244,7 @@ module writeback
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     lane_read <= next_partial;
     lane_address <= {next_warp, next_dst[4:2], next_row};
   end
@@ -242,7 +257,6 @@ module writeback
   // ---------------------------------------------------------------------------------------------
   // Load return register
 
-  logic load_valid;
   logic load_half;
   logic load_granted;
   logic load_done;
@@ -256,7 +270,7 @@ module writeback
   assign load_take = return_valid & (~load_valid | load_done);
   assign return_pop = load_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       load_valid <= 1'b0;
       load_half <= 1'b0;
@@ -274,7 +288,7 @@ module writeback
 
   // The register is clocked while returns wait and holds its row until the next one is taken.
   clock_gate u_load_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (return_valid),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
