@@ -11,12 +11,15 @@ TOOLS_DIR := tools
 FLOW_DIR := flow
 SDC_FILE ?= constraints/func.sdc
 
+ROUTE_THREADS ?= 8
+
 CHECKS_NETLIST ?= $(FLOW_BUILD)/synth/ossa_simt.v
 CHECKS_LAYOUT ?= $(FLOW_BUILD)/place/placed.def
 CHECKS_SCAN_NETLIST ?= $(FLOW_BUILD)/place/placed.v
 
 include $(TOOLS_DIR)/tools.mk
-include scripts/checks.mk
+-include $(TOOLS_DIR)/eqcheck.mk
+-include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 # RTL: design.json's list, else every file in rtl/
@@ -29,16 +32,39 @@ SYNTH_RTL = $(filter-out rtl/macros/%,$(RTL_FILES))
 SYNTH_DIR := $(FLOW_BUILD)/synth
 FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
 PLACE_DIR := $(FLOW_BUILD)/place
+CTS_DIR := $(FLOW_BUILD)/cts
+ROUTE_DIR := $(FLOW_BUILD)/route
+ECO_DIR := $(FLOW_BUILD)/eco
+FINAL_DIR := $(FLOW_BUILD)/final
+VIEWS_DIR := $(FLOW_BUILD)/views
 
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/save.tcl $(FLOW_DIR)/scan.tcl
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/save.tcl \
+  $(FLOW_DIR)/scan.tcl $(PNR_OPTIONS)
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE) PNR_OPTIONS=$(PNR_OPTIONS)
 
-.PHONY: all synth floorplan place picture check clean FORCE
+# kit files for the GDS
+KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The macros come with no GDS and stay black boxes.
+GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
+
+VIEWS := $(addprefix $(VIEWS_DIR)/,ossa_simt.gds ossa_simt.lef ossa_simt.v ossa_simt_ss.lib ossa_simt_ff.lib \
+  ossa_simt_ss.spef ossa_simt_tt.spef ossa_simt_ff.spef ossa_simt_func.sdc ossa_simt_shift.sdc)
+
+.PHONY: all synth floorplan place cts route eco final views picture check clock-report signoff clean FORCE
 all: place picture check
 synth: $(SYNTH_DIR)/ossa_simt.v
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 place: $(PLACE_DIR)/placed.odb
+cts: $(CTS_DIR)/cts.odb $(CTS_DIR)/clock_report.txt
+route: $(ROUTE_DIR)/routed.odb
+eco: $(ECO_DIR)/eco.odb
+final: $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.png $(FINAL_DIR)/clock_report.txt
+views: $(VIEWS)
 picture: $(PLACE_DIR)/placed.png
+clock-report: $(FINAL_DIR)/clock_report.txt
 
 # Each stage starts from the saved result of the one before and runs again only when the content of an
 # input changes. Its inputs.sha256 holds the sums of its files and settings and is rewritten only when they
@@ -82,12 +108,115 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.odb $(FLOW_DIR)/picture.tcl
 	  $(PICTURE) $(FLOW_DIR)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	test -s $@
 
+# clock tree, port budgets from the tree, setup and hold repair
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/placed.odb FORCE
+	$(call stamp,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(SDC_FILE),$(PLATFORM_DIR) $(PNR))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	@rm -f $@
+	$(STAGE_ENV) START_DB=$(PLACE_DIR)/placed.odb STAGE_DIR=$(CTS_DIR) \
+	  $(PNR) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+
+# clock report on estimated wires, at the typical corner too for the clock slew
+$(CTS_DIR)/clock_report.txt: $(CTS_DIR)/cts.odb scripts/clock_report.tcl
+	$(STAGE_ENV) CORNERS="ss tt ff" LAYOUT_DB=$(CTS_DIR)/cts.odb REPORT=$@.new \
+	  $(PNR) scripts/clock_report.tcl > $(CTS_DIR)/clock_report.log 2>&1
+	mv $@.new $@
+
+# global route, repair, detailed route
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/cts.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl $(SDC_FILE),$(PLATFORM_DIR) $(PNR_TOOL))
+
+$(ROUTE_DIR)/routed.odb: private NUM_THREADS = $(ROUTE_THREADS)
+$(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sha256
+	@rm -f $@
+	$(STAGE_ENV) START_DB=$(CTS_DIR)/cts.odb STAGE_DIR=$(ROUTE_DIR) \
+	  $(PNR) $(FLOW_DIR)/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+# ECO on the routed layout
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/routed.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $(SDC_FILE),$(PLATFORM_DIR) $(PNR_TOOL))
+
+$(ECO_DIR)/eco.odb: private NUM_THREADS = $(ROUTE_THREADS)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	@rm -f $@
+	$(STAGE_ENV) START_DB=$(ROUTE_DIR)/routed.odb STAGE_DIR=$(ECO_DIR) \
+	  $(PNR) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+# fill, final checks and GDS
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/eco.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py $(SDC_FILE),$(PLATFORM_DIR) $(PNR) $(STREAM) $(GDS_ALLOW_EMPTY))
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha256
+	@rm -f $@
+	$(STAGE_ENV) START_DB=$(ECO_DIR)/eco.odb STAGE_DIR=$(FINAL_DIR) \
+	  $(PNR) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb
+	$(STREAM) $(FLOW_DIR)/stream.py -rd def_file=$(FINAL_DIR)/final.def -rd lyt=$(KIT_LYT) \
+	  -rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -rd gds_out=$@.new 2>&1 | tee $(FINAL_DIR)/stream.log
+	mv $@.new $@
+
+$(FINAL_DIR)/final.png: $(FINAL_DIR)/final.odb $(FLOW_DIR)/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DIR)/final.def IMAGE=$(abspath $@) RESOLUTION=0.5 \
+	  $(PICTURE) $(FLOW_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	test -s $@
+
+# clock report on the extracted wires of the final layout
+$(FINAL_DIR)/clock_report.txt: $(FINAL_DIR)/final.odb scripts/clock_report.tcl
+	$(STAGE_ENV) CORNERS="ss tt ff" LAYOUT_DB=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef REPORT=$@.new \
+	  $(PNR) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1
+	mv $@.new $@
+
+# Hand-off views, one corner a session. The timing models are written from constraints without the port
+# drivers, which would otherwise count in every arc.
+VIEW_ENV = $(STAGE_ENV) START_DB=$(FINAL_DIR)/final.odb VIEW_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/final.odb FORCE
+	$(call stamp,$(FINAL_DIR)/final.odb $(FLOW_COMMON) $(FLOW_DIR)/views.tcl constraints/func.sdc constraints/shift.sdc,$(PLATFORM_DIR) $(PNR))
+
+$(VIEWS_DIR)/func_views.sdc: $(VIEWS_DIR)/inputs.sha256
+	sed -e '/^set_driving_cell/d' constraints/func.sdc > $@
+
+$(VIEWS_DIR)/ossa_simt_ss.lib $(VIEWS_DIR)/ossa_simt_ss.spef $(VIEWS_DIR)/ossa_simt.lef $(VIEWS_DIR)/ossa_simt.v &: \
+    $(VIEWS_DIR)/func_views.sdc
+	$(VIEW_ENV) CORNERS=ss SDC_FILE=$< VIEWS="spef liberty lef netlist" \
+	  $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_ss.log 2>&1
+
+$(VIEWS_DIR)/ossa_simt_ff.lib $(VIEWS_DIR)/ossa_simt_ff.spef &: $(VIEWS_DIR)/func_views.sdc
+	$(VIEW_ENV) CORNERS=ff SDC_FILE=$< VIEWS="spef liberty" \
+	  $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_ff.log 2>&1
+
+$(VIEWS_DIR)/ossa_simt_tt.spef: $(VIEWS_DIR)/func_views.sdc
+	$(VIEW_ENV) CORNERS=tt SDC_FILE=$< VIEWS=spef \
+	  $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_tt.log 2>&1
+
+$(VIEWS_DIR)/ossa_simt_%.sdc: $(VIEWS_DIR)/inputs.sha256
+	$(VIEW_ENV) CORNERS=ss SDC_FILE=constraints/$*.sdc MODE=$* VIEWS=sdc \
+	  $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1
+
+$(VIEWS_DIR)/ossa_simt.gds: $(FINAL_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Sign-off from the final layout and views: the command in full, then the project's own checks, which run
+# even when the command fails. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: final views
+	status=0; $(SIGNOFF) signoff/ossa_simt.toml $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log || status=1; \
+	if [ -f scripts/checks.mk ]; then \
+	  $(MAKE) -k checks CHECKS_NETLIST=$(VIEWS_DIR)/ossa_simt.v CHECKS_LAYOUT=$(FINAL_DIR)/final.def \
+	    CHECKS_SCAN_NETLIST=$(VIEWS_DIR)/ossa_simt.v CHECKS_SPEF=$(VIEWS_DIR)/ossa_simt_tt.spef || status=1; \
+	fi; exit $$status
+
 # floorplan and scan targets against the placed layout and the flow's settings
 check: $(PLACE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def
 
 clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:

@@ -101,6 +101,11 @@ set stack_x [expr {round(($core_left + ($core_width - $stack_width) / 2) / $site
 set stack_y [expr {floor(($ram_bottom - $stack_gap - $stack_height) / $track) * $track}]
 place_macro -macro_name $stack -location [list $stack_x $stack_y] -orientation R0 -exact
 
+# The stack macro has all its pins on its west edge (M4), about 200 of them in 28 um, so a strip beside that
+# edge is kept free of cells for the wires that leave it. The blockage is soft, since the row ends beside the
+# macro hold the tap cells.
+create_blockage -soft -region [list [expr {$stack_x - $stack_pin_channel}] $stack_y $stack_x [expr {$stack_y + $stack_height}]]
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

@@ -9,4 +9,5 @@ foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7
 read_def $::env(DEF_FILE)
 
 # cells, macros, pins and blockages, without the supply grid that would hide them
-save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.12}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -11,7 +11,7 @@ set reports $::env(STAGE_DIR)
 # global placement, timing-driven at the slow corner with ideal clocks
 # scan_en is held untouched here, since its tree is built after stitching.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density
 unset_dont_touch [get_nets scan_en]
 
 # scan chains by location, then a buffer tree for scan_en
@@ -21,6 +21,16 @@ scan_enable_tree $scan_enable_buffer $scan_enable_fanout
 # ports, electrical repair and legal placement
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out the scan inputs, which are under case analysis here, and the scan outputs, which
+# their gates drive, so these get their buffers one by one.
+foreach port [get_ports {scan_in* scan_out*}] {
+  set name [get_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set label [string map {[ _ ] ""} $name]
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$label \
+    -net_name port_net_$label]
+}
 repair_design
 detailed_placement
 

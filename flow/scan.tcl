@@ -274,3 +274,23 @@ proc scan_clusters {loads fanout} {
   concat [scan_clusters [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
          [scan_clusters [lrange $sorted $half end] $fanout]
 }
+
+# The functional constraints hold the scan inputs low, so repair would never see the paths that shift takes
+# from them. The flow's stages time them for hold as the shift constraints do, due at the mean clock arrival,
+# with the clock of each chain.
+proc scan_time_inputs {} {
+  set core {}
+  for {set chain 0} {$chain < $::scan_chains_core} {incr chain} { lappend core [get_ports "scan_in\[$chain\]"] }
+  set ring [get_ports "scan_in\[$::scan_chains_core\]"]
+  unset_case_analysis [concat $core $ring]
+  foreach ports [list $core $ring] clock {clk ring_clk} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -min 0 $ports
+    set_input_delay {*}$outside -max 0 $ports
+  }
+}
+
+# Later stages keep the scan_en tree as placement built it.
+proc scan_keep_enable_tree {} {
+  set_dont_touch [concat [get_nets scan_en] [get_nets -quiet scan_enable_*] [get_cells -quiet scan_enable_buffer_*]]
+}

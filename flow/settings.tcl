@@ -16,7 +16,8 @@ set pair_gap 2.0
 set register_macro fakeram_256x128
 set stack_macro fakeregfile_64x64
 set bank_pattern {bank\\?\[(\d+)\\?\]}
-set stack_gap 2.16
+set stack_gap 4.32
+set stack_pin_channel 4.0
 set macro_halo_x 0.4
 set macro_halo_y 1.08
 set row_min_width 14.0
@@ -40,8 +41,13 @@ set strap5_width 0.12
 set strap5_pitch 5.4
 set strap6_width 0.288
 set strap6_pitch 5.4
-set mesh_width 1.6
+set strap7_width 0.544
+set strap7_pitch 12.5
+set strap7_offset 8.0
+set via6_pitch {0.34 0.08}
+set mesh_width 2.0
 set mesh_pitch 25.0
+set mesh_offsets {VSS {2.0 20.75} VDD {8.25 14.5}}
 
 # scan
 set scan_chains_core 16
@@ -53,3 +59,25 @@ set async_inputs {rst_n ring_rst_n}
 
 # placement
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
+set place_route_target 0.85
+
+# clock tree, times in ps
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_sink_slew 50
+set clock_cluster_size 20
+set hold_margin 5
+
+# routing
+# Global routing keeps a share of each layer for pin access, most on M2 and M3 where the cells' pins are.
+set route_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
+set route_setup_floor -25
+
+# fill
+set filler_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}

@@ -3,14 +3,21 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set platform $::env(PLATFORM_DIR)
+
+# options that only the installed place-and-route tool takes, from tools/
+set clock_tree_options {}
+if {[info exists ::env(PNR_OPTIONS)]} { source $::env(PNR_OPTIONS) }
 set lib_dir $platform/lib/NLDM
 set_thread_count $::env(NUM_THREADS)
 
 # corners
-# Setup is judged at SS and hold at FF. The macros have a typical view only, which stands in at both, and the
-# RVT buffer library is read for the port drivers of the constraints alone.
-define_corners ss ff
-foreach corner {ss ff} tag {SS FF} {
+# Setup is judged at SS and hold at SS and FF. The macros have a typical view only, which stands in at every
+# corner, and the RVT buffer library is read for the port drivers of the constraints alone.
+# A session may load other corners (CORNERS), such as the typical one for clock slew or one corner alone for a view.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [string toupper $corner]
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
