@@ -18,8 +18,9 @@ CHECKS_LAYOUT ?= $(FLOW_BUILD)/place/placed.def
 CHECKS_SCAN_NETLIST ?= $(FLOW_BUILD)/place/placed.v
 
 include $(TOOLS_DIR)/tools.mk
--include $(TOOLS_DIR)/eqcheck.mk
--include scripts/checks.mk
+include $(TOOLS_DIR)/eqcheck.mk
+include scripts/checks.mk
+include ci.mk
 .DEFAULT_GOAL := all
 
 # RTL: design.json's list, else every file in rtl/
