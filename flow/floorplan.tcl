@@ -38,6 +38,16 @@ set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * 
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$aspect_ratio * $core_height + $linear}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+
+# The outline was fixed at RTL freeze. The sizes derived above must still give it, or the netlist has moved.
+if {[info exists frozen_core]} {
+  lassign $frozen_core frozen_width frozen_height
+  if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    puts [format "floorplan: the netlist gives a core of %.3f x %.3f um; the frozen outline is kept" $core_width $core_height]
+  }
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 (scan flops counted), macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \

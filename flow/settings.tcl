@@ -9,6 +9,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan
 set utilization 0.54
+# core width and height fixed at RTL freeze (frozen netlist at 53.98%)
+set frozen_core {238.68 157.68}
 set aspect_ratio 1.5
 set core_margin 2.16
 set macro_channel 15.0
