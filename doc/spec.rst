@@ -460,10 +460,25 @@ shift. In the RTL the scan outputs are tied low.
 Clock gating
 ~~~~~~~~~~~~
 
-At least 90% of the flops sit behind clock gates in the RTL. There is a coarse gate for each lane, collector
-unit and queue, and fine gates for each row buffer and lane input register per 32-bit thread word, each
-instruction buffer entry, each warp's top-of-stack entry and scoreboard row, each pipeline register group and
-the ring shift register. Gate enables come straight from flops.
+At least 90% of the flops sit behind clock gates in the RTL. The gates form two levels. The first level gates
+a whole unit or warp: each lane, each collector unit, the collector's control, the writeback, the bank
+arbiters, the load-store port, the branch unit, the scheduler's warp state and its issue logic, and each warp's
+scheduler state. The second level, under the first, gates each row buffer and lane input register per 32-bit
+thread word, each instruction buffer entry, each warp's top-of-stack entry and scoreboard row, each pipeline
+register group, and the queues. The ring shift register is gated on shift and capture. Gate enables come from
+flops, and a gate that covers flops with a reset opens while the reset is asserted.
+
+Only 15 gates hang on the free-running ``clk``. The flops that no gate covers are the synchronizers, the
+reset synchronizers, the counter handshake's acknowledge and the ring's input flops, 46 in all. So at idle
+(warps disabled, clock running) the clock tree below the first level stops, and 99.6% of the flops are gated.
+
+Outputs after reset
+~~~~~~~~~~~~~~~~~~~
+
+Every valid and ready output is low in reset and known from then on. ``fe_done_warp``, ``fe_redirect_warp``
+and the request fields ``ls_req_store``, ``ls_req_tag``, ``ls_req_warp``, ``ls_req_row`` and ``ls_req_mask``
+are 0 from reset and otherwise hold their last value while their valid is low. ``fe_redirect_pc``,
+``ls_req_addr`` and ``ls_req_data`` may be unknown while their valid is low.
 
 Sizing
 ------
@@ -498,3 +513,11 @@ Signals route on M1 to M7, and M8 and M9 carry only the supply. The grid has fol
 on M5 and M6 over the logic and the macros (reaching the macros' M4 pins), and a mesh on M8 and M9 that
 carries the block's supply pins. Front-end pins are on the north edge, load-store pins on the east edge, ring,
 scan, clock and reset pins on the west edge.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full layout and sign-off pass, with the changes that pass called for
+(reset queue heads at the ports, and unit and warp clock gates for idle power). The outline was fixed then
+from the frozen netlist: die 243.00 x 162.00 um, core 238.68 x 157.68 um (37,635 um2) at 53.9% starting
+utilization. After the freeze an RTL change needs a reason from a report, a review or a failing test.
