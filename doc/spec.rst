@@ -448,6 +448,16 @@ The modes are ``func`` (both clocks at their periods, ``scan_en`` low) and ``shi
 ``ring_clk`` at 10 ns, ``scan_en`` high). The functional ports keep their budgets in ``shift``, and the scan
 ports carry no function in ``func``.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has its own tree from its west-edge pin. The SRAM macros' clock pins hang on the ``clk`` register
+tree, not on a tree of their own, so the macros are clocked within a few picoseconds of the flops that talk
+to them. The gated branches are balanced with the free ones, and the tree is built to a skew of 30 ps on
+estimated M5 wires. On the routed block ``clk`` reaches its registers after 408 ps at SS with 42 ps of skew,
+and ``ring_clk`` after 131 ps. Port budgets count from the mean arrival, so the constraints are read again
+once the tree is built.
+
 Scan
 ~~~~
 
@@ -509,10 +519,11 @@ A keep-out of 15 x 15 um, centred 40% along the south edge and 20 um inside it, 
 thermal sensor and process monitor. It gets a hard placement blockage and routing blockages on M1 to M5, so the
 grid's lower layers stop around it and signals cross it on M6 and M7.
 
-Signals route on M1 to M7, and M8 and M9 carry only the supply. The grid has followpins on M1 and M2, straps
-on M5 and M6 over the logic and the macros (reaching the macros' M4 pins), and a mesh on M8 and M9 that
-carries the block's supply pins. Front-end pins are on the north edge, load-store pins on the east edge, ring,
-scan, clock and reset pins on the west edge.
+Signals route on M2 to M7 (M1 carries only the rails), and M8 and M9 carry only the supply. The grid has
+followpins on M1 and M2, straps on M5 and M6 over the logic and the macros (reaching the macros' M4 pins),
+upright M7 straps that join M6 to the mesh, and a mesh on M8 and M9 that carries the block's supply pins.
+Front-end pins are on the north edge, load-store pins on the east edge, ring, scan, clock and reset pins on
+the west edge. The Ossa-SIMT floorplan document derives the sizes.
 
 RTL freeze
 ----------
