@@ -54,7 +54,7 @@ GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
 VIEWS := $(addprefix $(VIEWS_DIR)/,ossa_simt.gds ossa_simt.lef ossa_simt.v ossa_simt_ss.lib ossa_simt_ff.lib \
   ossa_simt_ss.spef ossa_simt_tt.spef ossa_simt_ff.spef ossa_simt_func.sdc ossa_simt_shift.sdc)
 
-.PHONY: all synth floorplan place cts route eco final views picture check clock-report signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final views picture check check-final clock-report signoff clean FORCE
 all: place picture check
 synth: $(SYNTH_DIR)/ossa_simt.v
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
@@ -207,6 +207,7 @@ SIGNOFF_ARGS ?=
 
 signoff: final views
 	status=0; $(SIGNOFF) signoff/ossa_simt.toml $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log || status=1; \
+	$(MAKE) check-final || status=1; \
 	if [ -f scripts/checks.mk ]; then \
 	  $(MAKE) -k checks CHECKS_NETLIST=$(VIEWS_DIR)/ossa_simt.v CHECKS_LAYOUT=$(FINAL_DIR)/final.def \
 	    CHECKS_SCAN_NETLIST=$(VIEWS_DIR)/ossa_simt.v CHECKS_SPEF=$(VIEWS_DIR)/ossa_simt_tt.spef || status=1; \
@@ -216,6 +217,11 @@ signoff: final views
 check: $(PLACE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def
+
+# the same targets against the routed layout, with its signal wires kept out of the keep-out
+check-final: $(FINAL_DIR)/final.odb
+	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(FINAL_DIR)/final.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -147,14 +147,26 @@ def read_def(path):
                             "points": points, "via": via.group(1) if via else None, "units": units})
     nets = {}
     wired = {}
+    segments = []
     for item in statements(section(text, "NETS")):
         name = item.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
         layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
         if layers:
             wired[name] = layers
+        for route in re.finditer(r"(?:ROUTED|NEW) (\w+)(.*?)(?=\bNEW\b|\+|$)", item, re.S):
+            points, last = [], None
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", route.group(2)):
+                x = last[0] if x == "*" else int(x) / units
+                y = last[1] if y == "*" else int(y) / units
+                last = (x, y)
+                points.append(last)
+            if len(points) == 1:
+                points.append(points[0])
+            for a, b in zip(points, points[1:]):
+                segments.append((name, route.group(1), [min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])]))
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins,
-            "blockages": blockages, "special": special, "nets": nets, "wired": wired}
+            "blockages": blockages, "special": special, "nets": nets, "wired": wired, "segments": segments}
 
 
 def box_of(component, cells):
@@ -285,6 +297,12 @@ def check_keepout(design, core, cells, report):
             crossing.append(f"{wire['net']} on {wire['layer']}")
     report.check(not crossing, "the supply grid's M1 to M5 wires stop around the keep-out"
                  + (f" ({len(crossing)} cross it, such as {crossing[0]})" if crossing else ""))
+    # signal wires and vias of a routed layout, segment by segment, on M1 to M5
+    inner = [keepout[0] + 0.001, keepout[1] + 0.001, keepout[2] - 0.001, keepout[3] - 0.001]
+    signals = sorted({f"{net} on {layer}" for net, layer, box in design["segments"]
+                      if (layer_number(layer) or 99) <= 5 and overlaps(box, inner)})
+    report.check(not signals, f"no signal wire on M1 to M5 in the keep-out ({len(design['segments'])} segments read)"
+                 + (f": {len(signals)} cross it, such as {signals[0]}" if signals else ""))
 
 
 def pin_side(rects, orient, width):
