@@ -18,7 +18,7 @@ CHECKS_LAYOUT ?= $(FLOW_BUILD)/place/placed.def
 CHECKS_SCAN_NETLIST ?= $(FLOW_BUILD)/place/placed.v
 
 include $(TOOLS_DIR)/tools.mk
-include $(TOOLS_DIR)/eqcheck.mk
+include $(TOOLS_DIR)/equiv.mk
 include scripts/checks.mk
 include ci.mk
 .DEFAULT_GOAL := all
