@@ -15,7 +15,7 @@ import project
 ROOT = project.ROOT
 SIM4 = ROOT / "tools" / "sim4.sh"
 BENCH = ROOT / "scripts" / "four_state_tb.sv"
-MILESTONES = ("warps 0 and 1 completed", "warp 2 completed after the core reset",
+PROGRESS_MARKS = ("warps 0 and 1 completed", "warp 2 completed after the core reset",
               "warp 3 completed after the ring reset")
 
 
@@ -55,7 +55,7 @@ def main():
         if line.startswith("four-state:"):
             print("four_state: %s" % line[len("four-state:"):].strip())
     summary = re.search(r"^FOUR-STATE checked (\d+) cycles, (\d+) with an unknown control output", text, re.M)
-    missing = [milestone for milestone in MILESTONES if milestone not in text]
+    missing = [milestone for mark in PROGRESS_MARKS if mark not in text]
     if summary:
         print("four_state: %s cycles checked, %s with an unknown control output" % summary.groups())
     if missing:
