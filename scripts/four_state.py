@@ -55,7 +55,7 @@ def main():
         if line.startswith("four-state:"):
             print("four_state: %s" % line[len("four-state:"):].strip())
     summary = re.search(r"^FOUR-STATE checked (\d+) cycles, (\d+) with an unknown control output", text, re.M)
-    missing = [milestone for mark in PROGRESS_MARKS if mark not in text]
+    missing = [mark for mark in PROGRESS_MARKS if mark not in text]
     if summary:
         print("four_state: %s cycles checked, %s with an unknown control output" % summary.groups())
     if missing:
