@@ -255,3 +255,13 @@ padding gave. The project's checks of run 1 failed ``four_state`` and ``power_ra
 and the testbench. In run 5 all of them passed on the final netlist: 99.6% of the flops gated, 0.76% SLVT
 cells, power ratios of 0.081 (idle), 0.417 and 0.379 (partial loads) with parasitics, the scan shift through
 all 17 chains, and the four-state simulation. ``make signoff`` took 2,942 s in all.
+
+Run 6
+-----
+
+After the outline was fixed in the flow's settings (commit fb31763, the same 238.68 x 157.68 um core), ``make
+signoff SIGNOFF_ARGS=--record`` ran once more on the frozen RTL. Every stage gave the same figures as run 5,
+``runs/signoff.csv`` came out unchanged, and the verdict was SIGNOFF PASS. The floorplan check on the routed
+DEF (``make check-final``, which now also reads every routed segment of the signal nets) passed 143 of 143
+items, with none of the 1.56 million segments on M1 to M5 inside the keep-out.
+
