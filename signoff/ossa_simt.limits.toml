@@ -78,3 +78,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_instruction"
 max = 10
+
+# outline fixed at RTL freeze: 1.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 39366
+max = 39366
