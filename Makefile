@@ -20,6 +20,7 @@ CHECKS_SCAN_NETLIST ?= $(FLOW_BUILD)/place/placed.v
 include $(TOOLS_DIR)/tools.mk
 include $(TOOLS_DIR)/equiv.mk
 include scripts/checks.mk
+include scripts/reports.mk
 include ci.mk
 .DEFAULT_GOAL := all
 
