@@ -316,10 +316,18 @@ Issue to the first row written is 9 cycles for a full row and 10 for a partial r
 and the merged write at I+10), against the limit of 12. An instruction of full rows whose destination lies in
 the bank of one of its sources holds its first write to I+10, so that its own last read does not meet its
 first write on the single port (writeback priority would otherwise stall that read for seven cycles). The scoreboard bit clears when the last row is
-written, so a dependent instruction issues 17 cycles after its producer at the earliest.
+written, so a dependent instruction issues 17 cycles after its producer at the earliest. The next instruction of
+the same warp waits for the same write under the first issue rule, so it too issues 17 cycles after a lane
+instruction of full rows at the earliest, and exactly then if nothing else holds it.
 
 Rows with no active thread are neither read, dispatched, requested nor written. A row whose four threads are
 all active is a full row, one with some active is a partial row.
+
+A completion waits only for the warp's own work. Once the EXIT that leaves no stack entry has been carried
+out, ``fe_done_valid`` rises at the second rising edge of ``clk`` after the transfer of the warp's last
+request row and at the third after the write of its last load row, or at the first after the EXIT itself
+when that comes last. Only an earlier completion that still waits in the completion queue can delay it
+further.
 
 Operand collection
 ~~~~~~~~~~~~~~~~~~
