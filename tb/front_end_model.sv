@@ -9,6 +9,7 @@ module front_end_model (
   input  int           gap_percent,
   input  logic         random_order,
   input  logic         gather,
+  input  logic         directed_go,
 
   output logic         fe_inst_valid,
   input  logic [7:0]   fe_inst_ready,
@@ -44,7 +45,11 @@ module front_end_model (
   output realtime      first_inst_time,
   output realtime      last_done_time,
   output realtime      full_time,
-  output realtime      tail_time
+  output realtime      tail_time,
+  output logic [7:0]   east_edge,
+  output logic         request_hold,
+  output int           script_launches,
+  output logic         script_done
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -57,8 +62,20 @@ module front_end_model (
   localparam int DONE_GATHER = 200;
   localparam int REDIRECT_GATHER = 40;
 
+  // commands of directed.hex, bits 63:56
+  localparam logic [7:0] STEP_LAUNCH  = 8'h01;
+  localparam logic [7:0] STEP_SEND    = 8'h02;
+  localparam logic [7:0] STEP_ARRIVE  = 8'h03;
+  localparam logic [7:0] STEP_WAIT    = 8'h04;
+  localparam logic [7:0] STEP_HOLD    = 8'h05;
+  localparam logic [7:0] STEP_DRAIN   = 8'h06;
+  localparam logic [7:0] STEP_REQUEST = 8'h10;
+  localparam logic [7:0] STEP_MARK    = 8'h11;
+
   logic [63:0] program_words [0:4095];
   logic [63:0] launch_words [0:255];
+  logic [63:0] script_words [0:255];
+  logic        east_launch [0:255];
   int          launch_order [0:255];
   int          launches_per_warp [0:7];
   int          distinct_warps;
@@ -81,6 +98,14 @@ module front_end_model (
   logic        full_seen;
   logic        tail_seen;
   logic [31:0] random_state;
+
+  // directed part
+  logic        directed_active;
+  logic        script_launch;
+  int          script_index;
+  int          script_wait;
+  logic [15:0] stop_pc [0:7];
+  logic [7:0]  east_state;
 
   task automatic fail(input string message);
     $display("BENCH FAIL cycle %0d (%0.3f ns): front end: %s", cycle, $realtime, message);
@@ -144,6 +169,24 @@ module front_end_model (
     $readmemh({folder, "program.hex"}, program_words);
     $readmemh({folder, "launch.hex"}, launch_words);
 
+    // The directed part is optional. Its launches are the last ones of launch.hex.
+    for (int i = 0; i < 256; i++) begin
+      script_words[i] = '1;
+      east_launch[i] = 1'b0;
+    end
+    script_launches = 0;
+    file = $fopen({folder, "directed.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "directed.hex"}, script_words);
+      for (int i = 0; i < 256 && script_words[i] != '1; i++) begin
+        if (script_words[i][63:56] == STEP_LAUNCH)
+          script_launches++;
+        if (script_words[i][63:56] == STEP_MARK)
+          east_launch[script_words[i][7:0]] = 1'b1;
+      end
+    end
+
     while (launch_count < 255 && launch_words[launch_count] != '1) begin
       if (launch_words[launch_count][31:0] == '0)
         fail($sformatf("launch %0d in launch.hex has an empty mask", launch_count));
@@ -152,6 +195,8 @@ module front_end_model (
     end
     if (launch_count == 0)
       fail("launch.hex holds no launch");
+    if (script_launches > launch_count)
+      fail("directed.hex makes more launches than launch.hex holds");
     for (int w = 0; w < 8; w++)
       if (launches_per_warp[w] != 0)
         distinct_warps++;
@@ -196,6 +241,14 @@ module front_end_model (
     next_launch = 0;
     round_robin = 0;
     random_state = 32'h1;
+    directed_active = 1'b0;
+    script_launch = 1'b0;
+    script_index = 0;
+    script_wait = 0;
+    east_state = '0;
+    east_edge = '0;
+    request_hold = 1'b0;
+    script_done = 1'b0;
     fe_inst_valid = 1'b0;
     fe_inst_warp = '0;
     fe_inst_op = '0;
@@ -218,6 +271,7 @@ module front_end_model (
     logic [7:0]  just_sent;
     logic [7:0]  eligible;
     logic [63:0] word;
+    logic        arrived;
     int          choice;
     int          candidates;
 
@@ -232,6 +286,8 @@ module front_end_model (
       redirect_wait = 0;
       inst_presented = 1'b0;
       launch_presented = 1'b0;
+      script_launch = 1'b0;
+      east_state = '0;
       next_launch = 0;
       round_robin = 0;
       first_inst_seen = 1'b0;
@@ -252,6 +308,7 @@ module front_end_model (
       running <= '0;
       holding <= '0;
       memory_sent <= '0;
+      east_edge <= '0;
       launches_made <= 0;
       completions <= 0;
       delivered <= 0;
@@ -279,6 +336,7 @@ module front_end_model (
           fail($sformatf("completion for warp %0d after %s", warp, opcode_name(hold_opcode[warp])));
         run_state[warp] = 1'b0;
         hold_state[warp] = 1'b0;
+        east_state[warp] = 1'b0;
         completions <= completions + 1;
         last_done_cycle <= cycle;
         last_done_time <= $realtime;
@@ -310,6 +368,7 @@ module front_end_model (
         hold_state[warp] = 1'b0;
         memory_state[warp] = 1'b0;
         pc[warp] = fe_launch_pc;
+        east_state[warp] = east_launch[launch_order[next_launch]];
         launches_left[warp]--;
         if (next_launch < 2) begin
           launch_cycle[next_launch] <= cycle;
@@ -317,13 +376,73 @@ module front_end_model (
         end
         next_launch++;
         launches_made <= next_launch;
+        if (script_launch) begin
+          stop_pc[warp] = fe_launch_pc;
+          script_launch = 1'b0;
+          script_index++;
+        end
         launch_presented = 1'b0;
         if (!full_seen && count_ones(run_state) == distinct_warps) begin
           full_seen = 1'b1;
           full_time <= $realtime;
         end
       end
-      if (!launch_presented && launch_enable && next_launch < launch_count) begin
+      // Directed part: one step of directed.hex at a time, once the bench has started it.
+      if (directed_go && !script_done && !launch_presented) begin
+        word = script_words[script_index];
+        directed_active = 1'b1;
+        case (word[63:56])
+          STEP_LAUNCH: begin
+            if (next_launch >= launch_count || launch_words[launch_order[next_launch]][50:48] != word[50:48])
+              fail($sformatf("directed.hex word %0d launches warp %0d, which is not the next launch of launch.hex",
+                             script_index, word[50:48]));
+            word = launch_words[launch_order[next_launch]];
+            fe_launch_warp <= word[50:48];
+            fe_launch_pc <= word[47:32];
+            fe_launch_mask <= word[31:0];
+            launch_presented = 1'b1;
+            script_launch = 1'b1;
+          end
+          STEP_SEND: begin
+            stop_pc[word[50:48]] = word[15:0];
+            script_index++;
+          end
+          STEP_ARRIVE: begin
+            arrived = !inst_presented;
+            for (int w = 0; w < 8; w++)
+              if (run_state[w] && !hold_state[w] && pc[w] < stop_pc[w])
+                arrived = 1'b0;
+            if (arrived)
+              script_index++;
+          end
+          STEP_WAIT: begin
+            if (script_wait >= int'(word[31:0])) begin
+              script_wait = 0;
+              script_index++;
+            end else begin
+              script_wait++;
+            end
+          end
+          STEP_HOLD: begin
+            request_hold <= word[0];
+            script_index++;
+          end
+          STEP_DRAIN: begin
+            if (run_state == '0)
+              script_index++;
+          end
+          STEP_REQUEST, STEP_MARK: script_index++;
+          default: begin
+            if (word != '1)
+              fail($sformatf("directed.hex word %0d holds the unknown command 0x%02x", script_index,
+                             word[63:56]));
+            script_done <= 1'b1;
+          end
+        endcase
+        if (script_index > 255)
+          fail("directed.hex has no end word");
+      end
+      if (!launch_presented && launch_enable && !directed_go && next_launch < launch_count - script_launches) begin
         word = launch_words[launch_order[next_launch]];
         fe_launch_warp <= word[50:48];
         fe_launch_pc <= word[47:32];
@@ -358,6 +477,10 @@ module front_end_model (
         eligible = run_state & ~hold_state;
         if (!random_order)
           eligible &= fe_inst_ready & ~just_sent;
+        if (directed_active)
+          for (int w = 0; w < 8; w++)
+            if (pc[w] >= stop_pc[w])
+              eligible[w] = 1'b0;
         candidates = count_ones(eligible);
         if (candidates != 0) begin
           if (random_order) begin
@@ -416,6 +539,7 @@ module front_end_model (
       running <= run_state;
       holding <= hold_state;
       memory_sent <= memory_state;
+      east_edge <= east_state;
     end
   end
 

@@ -37,10 +37,15 @@ module interface_monitor (
   input  logic [7:0]   enables,
   input  realtime      enables_settle_time,
   input  logic         idle_window,
-  input  logic         quiet_window
+  input  logic         quiet_window,
+  input  logic [7:0]   east_edge,
+  output int           landing_checks
 );
   timeunit 1ns;
   timeprecision 1ps;
+
+  // fe_done_valid rises at the second edge after the last request row's transfer, so it is seen at the third.
+  localparam int DONE_DELAY = 3;
 
   // reset tracking, in samples at the rising edge of clk
   int          low_samples;
@@ -66,6 +71,11 @@ module interface_monitor (
   logic [2:0]  previous_warp;
   logic [2:0]  previous_row;
 
+  // last request row of each warp, and the last cycle in which a completion waited on the front end
+  logic [31:0] request_cycle [0:7];
+  logic [31:0] done_blocked_cycle;
+  logic        done_offered;
+
   task automatic fail(input string message);
     $display("BENCH FAIL cycle %0d (%0.3f ns): protocol: %s", cycle, $realtime, message);
     $finish;
@@ -86,8 +96,13 @@ module interface_monitor (
     redirect_waiting = 1'b0;
     request_waiting = 1'b0;
     previous_was_load = 1'b0;
-    for (int w = 0; w < 8; w++)
+    done_blocked_cycle = '0;
+    done_offered = 1'b0;
+    landing_checks = 0;
+    for (int w = 0; w < 8; w++) begin
       idle_samples[w] = 0;
+      request_cycle[w] = '0;
+    end
     for (int i = 0; i < 64; i++)
       load_open[i] = 1'b0;
   end
@@ -192,6 +207,22 @@ module interface_monitor (
                          ls_ret_row));
         load_open[slot] = 1'b0;
       end
+      // The case marks a launch in east_edge when its last work to land is a request row. Unless an
+      // earlier completion waited on the front end since then, the completion is seen by the third
+      // edge after that row's transfer.
+      if (fe_done_valid && !done_offered && east_edge[fe_done_warp] &&
+          done_blocked_cycle < request_cycle[fe_done_warp]) begin
+        if (cycle - request_cycle[fe_done_warp] > 32'(DONE_DELAY))
+          fail($sformatf("completion of warp %0d offered %0d cycles after its last request row, the bound is %0d",
+                         fe_done_warp, cycle - request_cycle[fe_done_warp], DONE_DELAY));
+        landing_checks++;
+      end
+      if (fe_done_valid && !fe_done_ready)
+        done_blocked_cycle = cycle;
+      done_offered = fe_done_valid && !fe_done_ready;
+      if (ls_req_valid && ls_req_ready)
+        request_cycle[ls_req_warp] = cycle;
+
       if (ls_req_valid && ls_req_ready) begin
         if (active && !running[ls_req_warp])
           fail($sformatf("request of warp %0d, which is not running", ls_req_warp));

@@ -6,6 +6,7 @@ module load_store_model (
   input  logic [31:0]  seed,
   input  int           stall_percent,
   input  logic         hazard_holds,
+  input  logic         request_hold,
 
   input  logic         ls_req_valid,
   output logic         ls_req_ready,
@@ -109,11 +110,12 @@ module load_store_model (
   // The hazards run holds the ready low when the first store row appears, and again when a load row
   // appears after that hold. The trigger is combinational so that the triggering row itself waits.
   // After each hold the ready is high only every other cycle for a while, so that the queue inside
-  // the block stays full and the rows that were waiting behind it reach the east edge late.
+  // the block stays full and the rows that were waiting behind it reach the east edge late. The
+  // directed part of a case holds the ready through request_hold.
   assign hold_trigger = hazard_holds && rst_n && ls_req_valid &&
                         ((!store_hold_done && ls_req_store) ||
                          (store_hold_done && !load_hold_done && !ls_req_store));
-  assign ls_req_ready = ready_base && hold_left == 0 && !hold_trigger && pace_left % 2 == 0;
+  assign ls_req_ready = ready_base && hold_left == 0 && !hold_trigger && pace_left % 2 == 0 && !request_hold;
   assign store_held = store_hold_done;
   assign load_held = load_hold_done;
 

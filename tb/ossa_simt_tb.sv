@@ -11,6 +11,8 @@ module ossa_simt_tb;
   localparam int MID_TRAFFIC = 64;
   localparam int READ_INTERVAL = 2000;
   localparam int BUFFERED = 24;
+  localparam int DIRECTED_QUIET = 100;
+  localparam logic [7:0] STEP_REQUEST = 8'h10;
 
   // clocks, resets, ring, scan
   logic         clk;
@@ -74,6 +76,7 @@ module ossa_simt_tb;
   logic         random_order;
   logic         gather;
   logic         hazard_holds;
+  logic         directed_go;
 
   // run state
   logic [31:0]  cycle = '0;
@@ -113,6 +116,21 @@ module ossa_simt_tb;
   logic [7:0]   enables;
   realtime      enables_settle_time;
   int           updates;
+  logic [7:0]   east_edge;
+  logic         request_hold;
+  int           script_launches;
+  logic         script_done;
+  int           landing_checks;
+
+  // memory instructions that the directed part expects at the east edge, in order
+  logic [63:0]  script_words [0:255];
+  logic [2:0]   expected_warp [0:63];
+  int           expected_rows [0:63];
+  int           expected_gap [0:63];
+  int           expected_count;
+  int           request_entry;
+  int           request_rows;
+  logic [31:0]  entry_first_cycle;
 
   ossa_simt dut (
     .clk               (clk),
@@ -169,6 +187,7 @@ module ossa_simt_tb;
     .gap_percent       (delivery_gaps),
     .random_order      (random_order),
     .gather            (gather),
+    .directed_go       (directed_go),
     .fe_inst_valid     (fe_inst_valid),
     .fe_inst_ready     (fe_inst_ready),
     .fe_inst_warp      (fe_inst_warp),
@@ -199,7 +218,11 @@ module ossa_simt_tb;
     .first_inst_time   (first_inst_time),
     .last_done_time    (last_done_time),
     .full_time         (full_time),
-    .tail_time         (tail_time)
+    .tail_time         (tail_time),
+    .east_edge         (east_edge),
+    .request_hold      (request_hold),
+    .script_launches   (script_launches),
+    .script_done       (script_done)
   );
 
   load_store_model load_store (
@@ -209,6 +232,7 @@ module ossa_simt_tb;
     .seed          (seed),
     .stall_percent (request_stall),
     .hazard_holds  (hazard_holds),
+    .request_hold  (request_hold),
     .ls_req_valid  (ls_req_valid),
     .ls_req_ready  (ls_req_ready),
     .ls_req_store  (ls_req_store),
@@ -279,7 +303,9 @@ module ossa_simt_tb;
     .enables             (enables),
     .enables_settle_time (enables_settle_time),
     .idle_window         (idle_window),
-    .quiet_window        (quiet_window)
+    .quiet_window        (quiet_window),
+    .east_edge           (east_edge),
+    .landing_checks      (landing_checks)
   );
 
   // $finish ends the run at the end of the time step, so the scenario must not go on to later checks.
@@ -340,6 +366,32 @@ module ossa_simt_tb;
       $display("BENCH FAIL cycle %0d (%0.3f ns): watchdog: the run reached its limit of %0d cycles", cycle,
                $realtime, max_cycles);
       $finish;
+    end
+  end
+
+  // Directed part: each memory instruction of directed.hex in turn, its warp on every row, and the
+  // cycles from the first row of the one before where the case gives them.
+  always @(posedge clk) begin
+    if (directed_go && rst_n && ls_req_valid && ls_req_ready) begin
+      if (request_entry >= expected_count)
+        fail($sformatf("directed part: row %0d of warp %0d after the %0d memory instructions expected", ls_req_row,
+                       ls_req_warp, expected_count));
+      if (ls_req_warp != expected_warp[request_entry])
+        fail($sformatf("directed part: memory instruction %0d at the east edge is warp %0d's, expected warp %0d's",
+                       request_entry, ls_req_warp, expected_warp[request_entry]));
+      if (request_rows == 0) begin
+        if (request_entry > 0 && expected_gap[request_entry] != 0 &&
+            cycle - entry_first_cycle != 32'(expected_gap[request_entry]))
+          fail($sformatf("directed part: memory instruction %0d of warp %0d left %0d cycles after the one before, expected %0d",
+                         request_entry, ls_req_warp, cycle - entry_first_cycle, expected_gap[request_entry]));
+        entry_first_cycle <= cycle;
+      end
+      if (request_rows + 1 == expected_rows[request_entry]) begin
+        request_rows <= 0;
+        request_entry <= request_entry + 1;
+      end else begin
+        request_rows <= request_rows + 1;
+      end
     end
   end
 
@@ -427,6 +479,10 @@ module ossa_simt_tb;
     random_order = 1'b0;
     gather = 1'b0;
     hazard_holds = 1'b0;
+    directed_go = 1'b0;
+    request_entry = 0;
+    request_rows = 0;
+    entry_first_cycle = '0;
     max_cycles = 32'd500000;
 
     // run settings
@@ -476,6 +532,27 @@ module ossa_simt_tb;
     $readmemh({case_folder, "conflicts.hex"}, conflict_limit);
     if ($isunknown(conflict_limit[0]))
       fail("conflicts.hex holds no word");
+    // expected requests of the directed part, if the case has one
+    for (int i = 0; i < 256; i++)
+      script_words[i] = '1;
+    expected_count = 0;
+    file = $fopen({case_folder, "directed.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({case_folder, "directed.hex"}, script_words);
+      for (int i = 0; i < 256 && script_words[i] != '1; i++)
+        if (script_words[i][63:56] == STEP_REQUEST) begin
+          if (expected_count == 64)
+            fail("directed.hex expects more than 64 memory instructions");
+          expected_warp[expected_count] = script_words[i][50:48];
+          expected_rows[expected_count] = int'(script_words[i][35:32]);
+          expected_gap[expected_count] = int'(script_words[i][31:0]);
+          if (expected_rows[expected_count] < 1 || expected_rows[expected_count] > 8)
+            fail($sformatf("directed.hex word %0d expects %0d rows", i, expected_rows[expected_count]));
+          expected_count++;
+        end
+    end
+
     $display("run %s: seed %0d, clk period %0.3f ns, expected status %08x %08x %08x %08x", test_name, seed,
              period_ns, status_words[0], status_words[1], status_words[2], status_words[3]);
 
@@ -604,10 +681,38 @@ module ossa_simt_tb;
     read_conflicts = '0;
     forever begin
       @(posedge clk);
-      if (launches_made == launch_count && completions >= int'(status_words[1]))
+      if (launches_made == launch_count - script_launches && completions >= int'(status_words[1]) - script_launches)
         break;
       if (cycle - read_cycle >= READ_INTERVAL)
         read_counters();
+    end
+
+    // The directed part starts on a quiet block, once nothing has been offered for a while.
+    if (script_words[0] != '1) begin
+      quiet_cycles = 0;
+      for (int i = 0; i < SETTLE_LIMIT && quiet_cycles < DIRECTED_QUIET; i++) begin
+        @(posedge clk);
+        if (fe_done_valid || fe_redirect_valid || ls_req_valid || ls_ret_valid || outstanding != 0 || running != 0)
+          quiet_cycles = 0;
+        else
+          quiet_cycles++;
+      end
+      if (quiet_cycles < DIRECTED_QUIET)
+        fail("the block did not settle before the directed part");
+      $display("directed part from cycle %0d", cycle);
+      directed_go = 1'b1;
+      forever begin
+        @(posedge clk);
+        if (script_done && launches_made == launch_count && completions >= int'(status_words[1]))
+          break;
+        if (cycle - read_cycle >= READ_INTERVAL)
+          read_counters();
+      end
+      if (request_entry != expected_count)
+        fail($sformatf("directed part: %0d of the %0d memory instructions expected reached the east edge",
+                       request_entry, expected_count));
+      $display("directed part done at cycle %0d: %0d memory instructions in the expected order", cycle,
+               expected_count);
     end
     finishing = 1'b1;
 
@@ -654,8 +759,8 @@ module ossa_simt_tb;
 
     // cycles and figures
     span = last_done_cycle - first_inst_cycle;
-    $display("%0d launches, %0d completions, %0d instructions in %0d cycles", launches_made, completions, delivered,
-             span);
+    $display("%0d launches (%0d in the directed part), %0d completions, %0d instructions in %0d cycles",
+             launches_made, script_launches, completions, delivered, span);
     $display("FIGURE cycles %0d", span);
     case (test_name)
       "workload": begin
@@ -683,6 +788,8 @@ module ossa_simt_tb;
     if (status_words[3] != 0 && span > status_words[3])
       fail($sformatf("%0d cycles from the first instruction to the last completion, the bound is %0d", span,
                      status_words[3]));
+
+    $display("%0d completions checked against the delay from the last request row", landing_checks);
 
     // the hazards run must have held both requests
     if (hazard_holds && !(store_held && load_held))
