@@ -16,6 +16,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   {*}$clock_tree_options
 report_cts -out_file $reports/cts.txt
+scan_restitch
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again on the tree.
 set ::clock_tree_built 1

@@ -97,7 +97,10 @@ foreach bank {0 1 2 3} {
 }
 puts [format "floorplan: macro row %.2f um wide, east column %.2f um" $row_width [expr {$core_width - $row_width}]]
 
-# stack macro at the top centre of the logic band
+# stack macro
+# It stands at stack_origin from the core's lower left corner. Its pins all lie on one long edge (M4), west
+# in R0 and east when mirrored (MY), about 200 of them in 28 um, so a strip beside that edge is kept free of
+# cells for the wires that leave it. The blockage is soft, since the row ends beside the macro hold the taps.
 set stacks [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $stack_macro} continue
   $inst getName
@@ -107,14 +110,21 @@ set stack [lindex $stacks 0]
 set stack_master [[ord::get_db] findMaster $stack_macro]
 set stack_width [expr {double([$stack_master getWidth]) / $dbu}]
 set stack_height [expr {double([$stack_master getHeight]) / $dbu}]
-set stack_x [expr {round(($core_left + ($core_width - $stack_width) / 2) / $site_width) * $site_width}]
-set stack_y [expr {floor(($ram_bottom - $stack_gap - $stack_height) / $track) * $track}]
-place_macro -macro_name $stack -location [list $stack_x $stack_y] -orientation R0 -exact
-
-# The stack macro has all its pins on its west edge (M4), about 200 of them in 28 um, so a strip beside that
-# edge is kept free of cells for the wires that leave it. The blockage is soft, since the row ends beside the
-# macro hold the tap cells.
-create_blockage -soft -region [list [expr {$stack_x - $stack_pin_channel}] $stack_y $stack_x [expr {$stack_y + $stack_height}]]
+lassign $stack_origin stack_dx stack_dy
+set stack_x [expr {round(($core_left + $stack_dx) / $site_width) * $site_width}]
+set stack_y [expr {floor(($core_bottom + $stack_dy) / $track + 1e-6) * $track}]
+if {$stack_x + $stack_width > $core_right || $stack_y + $stack_height > $ram_bottom - $macro_halo_y} {
+  error "floorplan: the stack macro at $stack_origin leaves the logic band"
+}
+place_macro -macro_name $stack -location [list $stack_x $stack_y] -orientation $stack_orient -exact
+if {$stack_orient in {R0 MX}} {
+  set strip [list [expr {$stack_x - $stack_pin_channel}] $stack_y $stack_x [expr {$stack_y + $stack_height}]]
+} else {
+  set strip [list [expr {$stack_x + $stack_width}] $stack_y [expr {$stack_x + $stack_width + $stack_pin_channel}] \
+    [expr {$stack_y + $stack_height}]]
+}
+create_blockage -soft -region $strip
+puts [format "floorplan: stack macro at %.3f %.3f (%s), pin strip %s" $stack_x $stack_y $stack_orient $strip]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -162,13 +172,12 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # span of the edge.
 proc place_edge_pins {edge layer patterns} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set names {}
   foreach pattern $patterns {
     set bits {}
     foreach port [$block getBTerms] {
       set name [$port getName]
-      if {![string match $pattern $name] || $name in $names} continue
+      if {![string match $pattern $name] || $name in $names || [dict exists $::pins_alone $name]} continue
       regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base index
       if {$index eq ""} { set index 0 }
       dict lappend bits $base [list $index $name]
@@ -177,34 +186,45 @@ proc place_edge_pins {edge layer patterns} {
       foreach bit [lsort -integer -index 0 $list] { lappend names [lindex $bit 1] }
     }
   }
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  if {$edge in {north south}} {
-    set start [expr {double([$core xMin]) / $dbu}]
-    set length [expr {double([$core dx]) / $dbu}]
-    set size {0.024 0.2}
-  } else {
-    set start [expr {double([$core yMin]) / $dbu}]
-    set length [expr {double([$core dy]) / $dbu}]
-    set size {0.2 0.024}
-  }
-  set step [expr {$length / [llength $names]}]
   set index 0
   foreach name $names {
-    set along [expr {$start + ($index + 0.5) * $step}]
-    switch $edge {
-      north { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
-      south { set location [list $along [expr {double([$die yMin]) / $dbu}]] }
-      east { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
-      west { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    place_edge_pin $name $edge $layer [expr {($index + 0.5) / [llength $names]}]
     incr index
   }
   puts "floorplan: [llength $names] pins on the $edge edge"
   return $names
 }
-set placed [concat \
+
+# one pin at a share of its edge's core span
+proc place_edge_pin {name edge layer share} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  if {$edge in {north south}} {
+    set along [expr {([$core xMin] + $share * [$core dx]) / double($dbu)}]
+    set size {0.024 0.2}
+  } else {
+    set along [expr {([$core yMin] + $share * [$core dy]) / double($dbu)}]
+    set size {0.2 0.024}
+  }
+  switch $edge {
+    north { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
+    south { set location [list $along [expr {double([$die yMin]) / $dbu}]] }
+    east { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
+    west { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+
+# Ports in pins_alone stand at their own place, the clock where its tree is shortest.
+set placed {}
+dict for {name place} $pins_alone {
+  lassign $place edge layer share
+  place_edge_pin $name $edge $layer $share
+  lappend placed $name
+}
+set placed [concat $placed \
   [place_edge_pins north $pin_layer_north $pins_north] \
   [place_edge_pins east $pin_layer_east $pins_east] \
   [place_edge_pins west $pin_layer_west $pins_west]]

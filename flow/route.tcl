@@ -15,7 +15,11 @@ scan_keep_enable_tree
 # global route
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
 
+# The router writes its congestion report only where it finds overflow, so an empty one stands for none.
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+if {![file exists $reports/congestion.rpt]} { close [open $reports/congestion.rpt w] }
+write_guides $reports/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/global_route_before.txt
 report_tns >> $reports/global_route_before.txt
@@ -42,6 +46,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -corner ss -fields {slew cap fanout} \
   -format full_clock_expanded -digits 1 > $reports/global_route_paths.txt
 if {$setup_slack < $route_setup_floor} { error "route: setup slack $setup_slack ps at global route is below $route_setup_floor ps" }
+
+# Floorplan and setting trials stop here (ROUTE_GLOBAL_ONLY=1) and are judged on these reports.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  write_db $reports/global_route.odb
+  write_def $reports/global_route.def
+  exit
+}
 
 # antennas
 # The kit's LEF has no antenna rules; the check stays so that a later kit or LEF is held to them.

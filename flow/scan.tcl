@@ -171,15 +171,7 @@ proc scan_stitch {gate_cell} {
   foreach chain $chains {
     set clock [expr {$index < $::scan_chains_core ? "clk" : "ring_clk"}]
 
-    # no chain may end on a synchronizer's first stage, whose output must reach only its second stage
-    set last [expr {[llength $chain] - 1}]
-    for {set tail $last} {$tail >= 0 && [scan_first_stage [lindex $chain $tail] $clock]} {incr tail -1} {}
-    if {$tail < 0} { error "scan: chain $index holds only synchronizer first stages" }
-    if {$tail != $last} {
-      set moved [lindex $chain $tail]
-      set chain [linsert [lreplace $chain $tail $tail] end $moved]
-    }
-
+    set chain [scan_safe_tail $chain $clock $index]
     set net [scan_port_net "scan_in\[$index\]"]
     foreach flop $chain {
       [$flop findITerm SI] connect $net
@@ -201,6 +193,144 @@ proc scan_stitch {gate_cell} {
     incr index
   }
   scan_remove_dangling
+}
+
+# No chain may end on a synchronizer's first stage, whose output must reach only its second stage.
+proc scan_safe_tail {chain clock index} {
+  set last [expr {[llength $chain] - 1}]
+  for {set tail $last} {$tail >= 0 && [scan_first_stage [lindex $chain $tail] $clock]} {incr tail -1} {}
+  if {$tail < 0} { error "scan: chain $index holds only synchronizer first stages" }
+  if {$tail != $last} {
+    set moved [lindex $chain $tail]
+    set chain [linsert [lreplace $chain $tail $tail] end $moved]
+  }
+  return $chain
+}
+
+# The flops of a stitched chain in shift order, from its scan_in port to its output gate.
+proc scan_chain {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set name [[$pin getMTerm] getName]
+      if {[$inst getName] eq "scan_out_gate_$index"} { return $flops }
+      if {$name eq "SI"} {
+        lappend flops $inst
+        set next [[$inst findITerm QN] getNet]
+      } elseif {$next eq "" && [regexp {^BUF} [[$inst getMaster] getName]] && [llength $flops] == 0} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} { error "scan: chain $index breaks after [llength $flops] flops" }
+    set net $next
+  }
+}
+
+# After the clock tree the chains are cut again, from whole clock leaves, so that almost every shift path
+# joins two flops of one leaf, whose clocks arrive together. Stitched by location alone, the chains crossed
+# between gated branches at nearly every flop and took several thousand hold buffers. The leaves are cut
+# into bands of equal count from south to north, and in each band a chain runs east along the lower half
+# and back west along the upper half, as in scan_bands; a leaf splits only where a band ends.
+proc scan_restitch {} {
+  set block [ord::get_db_block]
+  set before 0
+  set crossings 0
+  set groups [list [list 0 $::scan_chains_core clk] [list $::scan_chains_core $::scan_chains_ring ring_clk]]
+  foreach group $groups {
+    lassign $group first count clock
+    set flops {}
+    set heads {}
+    for {set index $first} {$index < $first + $count} {incr index} {
+      set chain [scan_chain $index]
+      lappend heads [[[lindex $chain 0] findITerm SI] getNet]
+      foreach flop [lrange $chain 1 end] previous [lrange $chain 0 end-1] {
+        if {[scan_leaf $previous] ne [scan_leaf $flop]} { incr before }
+      }
+      lappend flops {*}$chain
+    }
+
+    # leaves, south to north by their centre, each with its flops south to north
+    set leaves {}
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      dict lappend leaves [scan_leaf $flop] [list $flop $x $y]
+    }
+    set order {}
+    dict for {leaf members} $leaves {
+      set sum_y 0
+      foreach member $members { incr sum_y [lindex $member 2] }
+      lappend order [list [expr {$sum_y / [llength $members]}] [lsort -integer -index 2 $members]]
+    }
+    set pieces_by_band {}
+    set band 0
+    set room [expr {[llength $flops] / $count + (0 < [llength $flops] % $count)}]
+    foreach leaf [lsort -integer -index 0 $order] {
+      set members [lindex $leaf 1]
+      while {[llength $members]} {
+        set taken [lrange $members 0 [expr {$room - 1}]]
+        set members [lrange $members $room end]
+        dict lappend pieces_by_band $band $taken
+        incr room -[llength $taken]
+        if {$room == 0 && $band < $count - 1} {
+          incr band
+          set room [expr {[llength $flops] / $count + ($band < [llength $flops] % $count)}]
+        }
+      }
+    }
+
+    for {set band 0} {$band < $count} {incr band} {
+      set index [expr {$first + $band}]
+      set pieces [dict get $pieces_by_band $band]
+      set ys {}
+      foreach piece $pieces { foreach member $piece { lappend ys [lindex $member 2] } }
+      set middle [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+      set lower {}
+      set upper {}
+      foreach piece $pieces {
+        set sum_x 0
+        set sum_y 0
+        foreach member $piece {
+          incr sum_x [lindex $member 1]
+          incr sum_y [lindex $member 2]
+        }
+        set centre_x [expr {$sum_x / [llength $piece]}]
+        if {$sum_y / [llength $piece] < $middle} {
+          lappend lower [list $centre_x [lsort -integer -index 1 $piece]]
+        } else {
+          lappend upper [list $centre_x [lsort -integer -decreasing -index 1 $piece]]
+        }
+      }
+      set chain {}
+      foreach piece [concat [lsort -integer -index 0 $lower] [lsort -integer -decreasing -index 0 $upper]] {
+        foreach member [lindex $piece 1] { lappend chain [lindex $member 0] }
+      }
+      set chain [scan_safe_tail $chain $clock $index]
+
+      foreach flop $chain { [$flop findITerm SI] disconnect }
+      set net [lindex $heads $band]
+      set previous ""
+      foreach flop $chain {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$previous ne "" && [scan_leaf $previous] ne [scan_leaf $flop]} { incr crossings }
+        set previous $flop
+      }
+      set gate [[$block findInst "scan_out_gate_$index"] findITerm A]
+      $gate disconnect
+      $gate connect $net
+      puts "scan: chain $index on $clock, [llength $chain] flops from [llength $pieces] clock leaves"
+    }
+  }
+  puts "scan: shift paths between clock leaves, $before before the chains were cut again and $crossings after"
+}
+
+proc scan_leaf {flop} {
+  [[$flop findITerm CLK] getNet] getName
 }
 
 # scan_en reaches every scan flop and clock gate through a tree of buffers, each driving a cluster of

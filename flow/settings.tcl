@@ -18,8 +18,9 @@ set pair_gap 2.0
 set register_macro fakeram_256x128
 set stack_macro fakeregfile_64x64
 set bank_pattern {bank\\?\[(\d+)\\?\]}
-set stack_gap 4.32
-set stack_pin_channel 4.0
+set stack_origin {150.0 0.0}
+set stack_orient R0
+set stack_pin_channel 6.0
 set macro_halo_x 0.4
 set macro_halo_y 1.08
 set row_min_width 14.0
@@ -35,7 +36,8 @@ set pin_layer_east M4
 set pin_layer_west M4
 set pins_north {fe_inst_* fe_launch_* fe_done_* fe_redirect_*}
 set pins_east {ls_req_* ls_ret_*}
-set pins_west {clk rst_n ring_clk ring_rst_n ring_in ring_shift ring_capture ring_update ring_out scan_en scan_in* scan_out*}
+set pins_alone {clk {south M5 0.5}}
+set pins_west {rst_n ring_clk ring_rst_n ring_in ring_shift ring_capture ring_update ring_out scan_en scan_in* scan_out*}
 
 # power grid
 set rail_width 0.018
@@ -71,7 +73,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_sink_slew 50
 set clock_cluster_size 20
-set hold_margin 5
+set hold_margin 10
 
 # routing
 # Global routing keeps a share of each layer for pin access, most on M2 and M3 where the cells' pins are.

@@ -16,6 +16,7 @@ KEEPOUT_ALONG = 0.40
 KEEPOUT_INSIDE = 20.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 MACRO_CHANNEL = 15.0
+STACK_PIN_CHANNEL = 6.0
 PAIR_GAP = 2.0
 PLACE_TOLERANCE = 0.05
 ROW_MIN_WIDTH = 14.0
@@ -30,7 +31,8 @@ ASYNC_INPUTS = ("rst_n", "ring_rst_n")
 SIDES = [
     ("north", re.compile(r"fe_")),
     ("east", re.compile(r"ls_")),
-    ("west", re.compile(r"(ring_|scan_|clk$|rst_n$)")),
+    ("south", re.compile(r"clk$")),
+    ("west", re.compile(r"(ring_|scan_|rst_n$)")),
 ]
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         REGISTER_MACRO + ".lef", STACK_MACRO + ".lef"]
@@ -214,11 +216,14 @@ def check_settings(settings, report):
     if report.check("supply_layers" in settings, "settings give supply_layers"):
         report.check(set(settings["supply_layers"].split()) == SUPPLY_LAYERS,
                      f"supply mesh on {' '.join(sorted(SUPPLY_LAYERS))} ({settings['supply_layers']})")
+    alone = re.findall(r"(\S+)\s+\{(\w+)\s+(\w+)\s+[-0-9.]+\}", settings.get("pins_alone", ""))
     for side, pattern in SIDES:
         key = f"pins_{side}"
-        if report.check(key in settings, f"settings give {key}"):
-            names = settings[key].split()
-            report.check(all(pattern.match(name) for name in names), f"{key} lists only {side} ports ({settings[key]})")
+        names = [name for name, edge, _ in alone if edge == side]
+        if key in settings:
+            names += settings[key].split()
+        if report.check(bool(names), f"settings place ports on the {side} edge"):
+            report.check(all(pattern.match(name) for name in names), f"the {side} edge takes only {side} ports ({' '.join(names)})")
 
 
 def core_of(design, margin):
@@ -350,10 +355,21 @@ def check_macros(design, core, cells, settings, report):
     stacks = [c for c in components.values() if c["master"] == STACK_MACRO]
     if report.check(len(stacks) == 1 and stacks[0]["status"] == "FIXED", f"one fixed {STACK_MACRO} macro"):
         box = box_of(stacks[0], cells)
-        row_bottom = min(box_of(components[name], cells)[1] for _, name in rams)
-        middle = (core[0] + core[2]) / 2
-        report.check(box[3] <= row_bottom and abs((box[0] + box[2]) / 2 - middle) <= 0.5,
-                     f"the stack macro sits centred below the macro row (centre {(box[0] + box[2]) / 2:.3f}, core middle {middle:.3f})")
+        stack = cells[STACK_MACRO]
+        stack_pins = [p["rects"] for p in stack["pins"].values() if p["use"] == "SIGNAL" and p["rects"]]
+        report.check(0 <= box[1] - core[1] <= PLACE_TOLERANCE,
+                     f"the stack macro is flush with the south core edge ({box[1] - core[1]:.3f} um above it)")
+        sides = {pin_side(r, stacks[0]["orient"], stack["width"]) for r in stack_pins}
+        report.check(sides == {"west"}, f"the stack macro's pins face west ({' '.join(sorted(sides))})")
+        keepout_east = core[0] + KEEPOUT_ALONG * (core[2] - core[0]) + KEEPOUT_SIZE / 2
+        channel = float(settings.get("stack_pin_channel", "0"))
+        report.check(channel >= STACK_PIN_CHANNEL and box[0] - channel >= keepout_east,
+                     f"a pin channel of {channel:.2f} um (at least {STACK_PIN_CHANNEL}) lies between the keep-out "
+                     f"and the stack macro (macro at x = {box[0]:.3f}, keep-out ends at {keepout_east:.3f})")
+        soft = [b for kind, b in design["blockages"] if kind == "PLACEMENT SOFT"]
+        strip = [box[0] - channel, box[1], box[0], box[3]]
+        report.check(any(covers(b, [strip[0] + 0.01, strip[1] + 0.01, strip[2] - 0.01, strip[3] - 0.01]) for b in soft),
+                     "a soft placement blockage keeps the pin channel free of cells")
 
 
 def check_pins(design, report):
