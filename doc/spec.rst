@@ -340,11 +340,15 @@ the two buffers sustain one row a cycle. The buffers fill only while another slo
 busy bank.
 
 Two ports dispatch rows: the lanes port (lane operations) and the memory and branch port (LD, ST and BRA).
-Each port serves its collector units in issue order, one row a cycle. A lane row is dispatched only when the
+Each port serves its collector units in issue order, at most one row a cycle. A lane row is dispatched only when the
 writeback has a queue entry for it, counting the rows in the four lane stages. A partial lane row is followed
 by one free cycle of the lanes port, so the writeback's read and merged write keep pace. The memory and branch
 port sends each row of a LD or ST to the request register, and each row of a BRA condition to the branch
-unit, which collects the taken mask.
+unit, which collects the taken mask. A LD or ST row needs one of three credits, one for each entry of the
+load-store port's request queue. A credit comes back in the cycle after its row leaves the queue, so it is
+used again five cycles after its row was dispatched. With ``ls_req_ready`` high the port therefore sends LD
+and ST rows three in five cycles (rows 0, 1, 2, 5, 6, 7, 10 and 11 of a full store), and a full LD or ST
+takes 12 cycles of the port.
 
 SYNC and EXIT read nothing. They go from the scheduler straight to the branch unit. The branch unit collects
 the condition rows of one BRA at a time, so the memory and branch port holds the first row of a BRA until the
@@ -403,7 +407,8 @@ cycles while the lanes port waits.
 Throughput
 ~~~~~~~~~~
 
-At four lanes a full warp instruction occupies a dispatch port for eight cycles. The lanes port carries the
+At four lanes a full warp instruction occupies the lanes port for eight cycles, and the memory and branch port
+for eight (BRA) or 12 (LD, ST) cycles. The lanes port carries the
 lane operations (about 70% of the mix) and the memory and branch port the loads, stores and branch conditions,
 so the two overlap. The sustained mixed workload must average at most 10 cycles per warp instruction. The
 testbench measures ``cycles_per_instruction`` as the cycles from the first accepted instruction to the last
