@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Global-route congestion map: per gcell, guide tracks (one per net and layer) over the DEF's tracks left by macros, blockages and supply metal, less the layer adjustment."""
+"""Global-route congestion map: per gcell edge, the nets whose guides cross it along the layer's direction over the DEF's tracks left by macros, blockages and supply metal less the layer adjustment, and each gcell at its worst edge."""
 
 import argparse
 import math
@@ -243,22 +243,45 @@ def read_guides(path, known_layers):
 def read_congestion(path, units):
     text = read_text(path, "congestion report")
     marks = []
-    kind = None
+    kind, figures = None, None
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
         if line.startswith("violation type:"):
-            kind = line.split(":", 1)[1].strip()
+            kind, figures = line.split(":", 1)[1].strip(), None
         elif line.startswith("bbox"):
             match = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+", line)
             if not match or kind is None:
                 raise InputError(f"congestion report {path}:{number}: cannot read '{line}'")
-            marks.append((kind, tuple(round(float(v) * units) for v in match.groups())))
+            marks.append((kind, tuple(round(float(v) * units) for v in match.groups()), figures))
             kind = None
-        elif line and not line.startswith(("srcs:", "comment:")):
+        elif line.startswith("comment:"):
+            match = re.search(r"capacity:(\d+) usage:(\d+)", line)
+            figures = (int(match.group(2)), int(match.group(1))) if match else None
+        elif line and not line.startswith("srcs:"):
             raise InputError(f"congestion report {path}:{number}: unexpected line '{line}'")
     if kind is not None:
         raise InputError(f"congestion report {path}: the last violation has no bbox")
     return marks
+
+
+def read_router_table(path, layers):
+    text = read_text(path, "router log")
+    start = text.find("Final congestion report")
+    if start < 0:
+        raise InputError(f"router log {path}: no final congestion report")
+    table = {}
+    for line in text[start:].splitlines()[1:]:
+        match = re.match(r"\s*(\w+)\s+(\d+)\s+(\d+)\s+[\d.]+%", line)
+        if match and match.group(1) == "Total":
+            break
+        if match:
+            table[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+        elif not re.match(r"\s*(Layer\s|-+\s*$)", line):
+            raise InputError(f"router log {path}: cannot read '{line.strip()}' in the final congestion report")
+    missing = [layer for layer in layers if layer not in table]
+    if missing:
+        raise InputError(f"router log {path}: the final congestion report has no {', '.join(missing)}")
+    return table
 
 
 # gcell grid, capacity and usage
@@ -280,7 +303,7 @@ def gcell_grid(nets, design, path):
     return edges[0], edges[1], step
 
 
-def layer_capacity(layer, rules, share, design, edges_x, edges_y):
+def edge_capacity(layer, rules, share, design, edges_x, edges_y):
     horizontal = rules["horizontal"]
     axis = "Y" if horizontal else "X"
     units = design["units"]
@@ -318,27 +341,25 @@ def layer_capacity(layer, rules, share, design, edges_x, edges_y):
     open_tracks = np.zeros((len(across_edges) - 1, blocked.shape[1]))
     np.add.at(open_tracks, row_of_track[inside], (~blocked[inside]).astype(float))
 
-    # The router keeps whole tracks of an edge after the adjustment. A gcell takes the mean of its two edges.
-    edges = np.floor(open_tracks * (1.0 - share) + 1e-9)[:, :cells - 1]
-    capacity = np.zeros((len(across_edges) - 1, cells))
-    sides = np.zeros(cells)
-    capacity[:, :-1] += edges
-    capacity[:, 1:] += edges
-    sides[:-1] += 1
-    sides[1:] += 1
-    capacity /= np.maximum(sides, 1)
+    # The router keeps whole tracks of an edge after the adjustment.
+    capacity = np.floor(open_tracks * (1.0 - share) + 1e-9)[:, :cells - 1]
     return capacity.T if horizontal else capacity
 
 
-def guide_usage(nets, layers, edges_x, edges_y, guide_path):
+def edge_shape(horizontal, edges_x, edges_y):
     count_x, count_y = len(edges_x) - 1, len(edges_y) - 1
-    index = {layer: position for position, layer in enumerate(layers)}
-    cells = [[] for _ in layers]
+    return (count_x - 1, count_y) if horizontal else (count_x, count_y - 1)
+
+
+def edge_demand(nets, layers, rules, edges_x, edges_y, guide_path):
+    # A box spanning gcells i to k along the layer's direction crosses the k - i edges between them, in every
+    # row it covers. Pin and via boxes of one gcell cross none, and a net counts each edge once.
+    shapes = {layer: edge_shape(rules[layer]["horizontal"], edges_x, edges_y) for layer in layers}
+    crossings = {layer: [] for layer in layers}
     for name, boxes in nets:
-        seen = [set() for _ in layers]
+        seen = {layer: set() for layer in layers}
         for x0, y0, x1, y1, layer in boxes:
-            position = index.get(layer)
-            if position is None:
+            if layer not in seen:
                 continue
             if x0 < edges_x[0] or y0 < edges_y[0] or x1 > edges_x[-1] or y1 > edges_y[-1]:
                 raise InputError(f"guides {guide_path}: a box of net {name} lies outside the die")
@@ -346,11 +367,35 @@ def guide_usage(nets, layers, edges_x, edges_y, guide_path):
             i1 = np.searchsorted(edges_x, x1, side="left")
             j0 = np.searchsorted(edges_y, y0, side="right") - 1
             j1 = np.searchsorted(edges_y, y1, side="left")
-            seen[position].update(j * count_x + i for j in range(j0, j1) for i in range(i0, i1))
-        for position, flat in enumerate(seen):
-            cells[position].extend(flat)
-    return [np.bincount(np.array(flat, dtype=np.int64), minlength=count_x * count_y).reshape(count_y, count_x).T
-            for flat in cells]
+            rows = shapes[layer][1]
+            if rules[layer]["horizontal"]:
+                seen[layer].update(i * rows + j for i in range(i0, i1 - 1) for j in range(j0, j1))
+            else:
+                seen[layer].update(i * rows + j for i in range(i0, i1) for j in range(j0, j1 - 1))
+        for layer, flat in seen.items():
+            crossings[layer].extend(flat)
+    return {layer: np.bincount(np.array(crossings[layer], dtype=np.int64),
+                               minlength=shapes[layer][0] * shapes[layer][1]).reshape(shapes[layer])
+            for layer in layers}
+
+
+# per gcell, the worse of its two edges in one direction
+def worse_edge(demand, capacity, horizontal):
+    axis = 0 if horizontal else 1
+    with np.errstate(divide="ignore", invalid="ignore"):
+        ratio = np.where(capacity > 0, demand / capacity, np.nan)
+    padding = [(0, 0), (0, 0)]
+    padding[axis] = (1, 1)
+    ratio = np.pad(ratio, padding, constant_values=np.nan)
+    demand = np.pad(demand, padding)
+    capacity = np.pad(capacity, padding)
+    low = [slice(None), slice(None)]
+    high = [slice(None), slice(None)]
+    low[axis], high[axis] = slice(None, -1), slice(1, None)
+    low, high = tuple(low), tuple(high)
+    take_high = np.nan_to_num(ratio[high], nan=-1.0) > np.nan_to_num(ratio[low], nan=-1.0)
+    return (np.where(take_high, demand[high], demand[low]), np.where(take_high, capacity[high], capacity[low]),
+            np.where(take_high, ratio[high], ratio[low]))
 
 
 # picture
@@ -415,7 +460,7 @@ def picture(path, ratio, edges_x, edges_y, design, marks, peak):
     def to_pixel(x, y):
         return MARGIN + round((x - die[0]) * scale), title_height + round((die[3] - y) * scale)
 
-    draw_text(image, MARGIN, 8, "Global route congestion: demand / capacity, worse of H and V", INK)
+    draw_text(image, MARGIN, 8, "Global route congestion: crossings / capacity, worst edge", INK)
 
     # heat map, one gcell a block of pixels
     xs = die[0] + (np.arange(map_width) + 0.5) / scale
@@ -476,6 +521,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout (cts.def or a later stage)")
     parser.add_argument("--settings", required=True, help="the flow's settings (flow/settings.tcl)")
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder, for the LEFs")
+    parser.add_argument("--log", help="the router's log of the same run, for its resource and demand per layer")
     parser.add_argument("--output", required=True, help="PNG to write")
     args = parser.parse_args()
 
@@ -485,76 +531,100 @@ def main():
         missing = [layer for layer in layers if layer not in rules]
         if missing:
             raise InputError(f"technology LEF has no routing layer {', '.join(missing)}")
+        router = read_router_table(args.log, layers) if args.log else None
         design = read_def(args.def_file, Path(args.platform) / "lef")
         nets = read_guides(args.guide, rules)
         marks = read_congestion(args.report, design["units"])
         edges_x, edges_y, step = gcell_grid(nets, design, args.guide)
-        usage = guide_usage(nets, layers, edges_x, edges_y, args.guide)
+        usage = edge_demand(nets, layers, rules, edges_x, edges_y, args.guide)
         die = design["die"]
-        for _, (x0, y0, x1, y1) in marks:
+        for _, (x0, y0, x1, y1), _ in marks:
             if x0 < die[0] or y0 < die[1] or x1 > die[2] or y1 > die[3]:
                 raise InputError(f"congestion report {args.report}: a gcell lies outside the die of {args.def_file}")
     except InputError as error:
         print(f"congestion_map: {error}", file=sys.stderr)
         return 1
 
+    # per-layer table
     units = design["units"]
-    demand = {True: 0.0, False: 0.0}
-    capacity = {True: 0.0, False: 0.0}
+    demand = {h: np.zeros(edge_shape(h, edges_x, edges_y)) for h in (True, False)}
+    capacity = {h: np.zeros(edge_shape(h, edges_x, edges_y)) for h in (True, False)}
     print(f"gcells: {len(edges_x) - 1} x {len(edges_y) - 1} of {step / units:.3f} um, {len(nets)} nets, "
           f"{len(design['macros'])} macros, {len(marks)} overflowing gcells in the report")
-    print(f"{'layer':6} {'dir':>3} {'adjust':>7} {'capacity':>10} {'demand':>9} {'usage':>7}")
-    for layer, used in zip(layers, usage):
+    print("capacity and demand in tracks across gcell edges, summed over each layer"
+          + (", against the router's resource and demand" if router else ""))
+    header = f"{'layer':6} {'dir':>3} {'adjust':>7} {'capacity':>10} {'demand':>9} {'usage':>7}"
+    if router:
+        header += f" {'router cap':>11} {'router dem':>11} {'demand/router':>14}"
+    print(header)
+    for layer in layers:
         horizontal = rules[layer]["horizontal"]
         share = adjustments.get(layer, 0.0)
-        tracks = layer_capacity(layer, rules[layer], share, design, edges_x, edges_y)
-        demand[horizontal] = demand[horizontal] + used
-        capacity[horizontal] = capacity[horizontal] + tracks
-        print(f"{layer:6} {'H' if horizontal else 'V':>3} {share:7.2f} {tracks.sum():10.0f} {used.sum():9d} "
-              f"{used.sum() / max(tracks.sum(), 1.0):7.1%}")
+        tracks = edge_capacity(layer, rules[layer], share, design, edges_x, edges_y)
+        used = usage[layer]
+        demand[horizontal] += used
+        capacity[horizontal] += tracks
+        line = (f"{layer:6} {'H' if horizontal else 'V':>3} {share:7.2f} {tracks.sum():10.0f} {used.sum():9d} "
+                f"{used.sum() / max(tracks.sum(), 1.0):7.1%}")
+        if router:
+            resource, routed = router[layer]
+            line += f" {resource:11d} {routed:11d} {used.sum() / routed if routed else math.nan:14.3f}"
+        print(line)
+    if router:
+        total = sum(int(usage[layer].sum()) for layer in layers)
+        routed = sum(router[layer][1] for layer in layers)
+        print(f"{'total':6} {'':>3} {'':>7} {'':>10} {total:9d} {'':>7} {'':>11} {routed:11d} {total / max(routed, 1):14.3f}")
 
-    # A direction without tracks in a gcell drops out of its ratio. Its guides there only reach pins, since the
-    # router gives its edges no capacity.
-    with np.errstate(divide="ignore", invalid="ignore"):
-        by_direction = {h: np.where(capacity[h] > 0, demand[h] / capacity[h], np.nan) for h in (True, False)}
+    # An edge without tracks drops out of the ratio, since the router gives it no capacity either.
     for horizontal, name in ((True, "horizontal"), (False, "vertical")):
         stranded = (capacity[horizontal] <= 0) & (demand[horizontal] > 0)
         if stranded.any():
-            print(f"{np.count_nonzero(stranded)} gcells without {name} tracks hold {demand[horizontal][stranded].sum():.0f} "
-                  f"{name} guide tracks, left out of the ratio")
-    ratio = np.fmax(by_direction[True], by_direction[False])
+            print(f"{np.count_nonzero(stranded)} {name} edges without tracks are crossed by "
+                  f"{demand[horizontal][stranded].sum():.0f} guides, left out of the ratio")
+    cell = {h: worse_edge(demand[h], capacity[h], h) for h in (True, False)}
+    ratio = np.fmax(cell[True][2], cell[False][2])
     shown = ratio[np.isfinite(ratio)]
     if not shown.size:
         print("congestion_map: no gcell has routing capacity", file=sys.stderr)
         return 1
 
-    print(f"\ntop {TOP_COUNT} gcells by demand over capacity (worse of horizontal and vertical):")
+    print(f"\ntop {TOP_COUNT} gcells by demand over capacity (worst edge of either direction):")
     print(f"{'x0 um':>8} {'y0 um':>8} {'x1 um':>8} {'y1 um':>8} {'ratio':>7}  {'H demand/cap':>13}  {'V demand/cap':>13}")
     order = np.argsort(np.nan_to_num(ratio, nan=-1.0), axis=None)[::-1][:TOP_COUNT]
     for flat in order:
         i, j = np.unravel_index(flat, ratio.shape)
         box = [edges_x[i], edges_y[j], edges_x[i + 1], edges_y[j + 1]]
         print(" ".join(f"{v / units:8.2f}" for v in box) + f" {ratio[i, j]:7.2f}  "
-              f"{demand[True][i, j]:5.0f} / {capacity[True][i, j]:5.1f}  {demand[False][i, j]:5.0f} / {capacity[False][i, j]:5.1f}")
+              f"{cell[True][0][i, j]:5.0f} / {cell[True][1][i, j]:5.0f}  {cell[False][0][i, j]:5.0f} / {cell[False][1][i, j]:5.0f}")
 
     print(f"\n{shown.size} gcells with tracks, mean {shown.mean():.1%}")
     for threshold in THRESHOLDS:
         share = np.count_nonzero(shown > threshold) / shown.size
         print(f"above {threshold:.0%}: {share:7.2%} of gcells ({np.count_nonzero(shown > threshold)})")
 
-    print("\nreport's overflowing gcells on this map:")
-    for kind, (x0, y0, x1, y1) in marks:
+    # The report names the gcell below or left of the overflowing edge, so that edge is the one on its far side.
+    print("\nreport's overflowing gcells on this map, edge to the next gcell, demand / capacity:")
+    if not marks:
+        print("  none")
+    for kind, (x0, y0, x1, y1), figures in marks:
         i = np.searchsorted(edges_x, (x0 + x1) / 2, side="right") - 1
         j = np.searchsorted(edges_y, (y0 + y1) / 2, side="right") - 1
         horizontal = kind.startswith("Horizontal")
-        print(f"  ({x0 / units:.2f}, {y0 / units:.2f}) {kind}: {by_direction[horizontal][i, j]:.2f} "
-              f"({demand[horizontal][i, j]:.0f} / {capacity[horizontal][i, j]:.1f})")
+        shape = demand[horizontal].shape
+        if i >= shape[0] or j >= shape[1]:
+            print(f"  ({x0 / units:.2f}, {y0 / units:.2f}) {kind}: no edge beyond this gcell")
+            continue
+        line = (f"  ({x0 / units:.2f}, {y0 / units:.2f}) {kind}: "
+                f"{demand[horizontal][i, j]:.0f} / {capacity[horizontal][i, j]:.0f}")
+        if figures:
+            line += f", router {figures[0]} / {figures[1]}"
+        print(line)
 
     i, j = np.unravel_index(order[0], ratio.shape)
     peak = (f"peak {ratio[i, j]:.0%} at ({edges_x[i] / units:.1f}, {edges_y[j] / units:.1f}) um, "
             f"{np.count_nonzero(shown > 1.0) / shown.size:.2%} of gcells above 100%, "
-            f"one track per net and layer in each gcell of its guides")
-    picture(args.output, ratio, edges_x, edges_y, design, marks, peak)
+            f"demand: guides crossing each edge, a gcell at its worst edge")
+    picture(args.output, ratio, edges_x, edges_y, design, [(kind, box) for kind, box, _ in marks], peak)
     print(f"\nwrote {args.output}: colour scale 0 to {SCALE_TOP:.0%} of capacity, red from 100%")
     return 0
 
