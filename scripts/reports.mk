@@ -48,3 +48,20 @@ $(FLOW_BUILD)/route/congestion.png: $(FLOW_BUILD)/route/route.guide $(FLOW_BUILD
 	python3 scripts/congestion_map.py --guide $(FLOW_BUILD)/route/route.guide --report $(FLOW_BUILD)/route/congestion.rpt \
 	  --def $(CONGESTION_DEF) --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) --output $@ \
 	  | tee $(FLOW_BUILD)/route/congestion_map.txt
+
+# integration tables for doc/integration.rst, from the views and reports of a flow build and a sign-off run
+# The targets only read, so the views, the final clock report, the power runs and a sign-off run with ir must exist.
+INTEGRATION_SIGNOFF ?= build/signoff/ossa_simt
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_NOTE ?=
+
+.PHONY: integration-tables floorplan-picture
+integration-tables:
+	python3 scripts/integration_tables.py --build $(FLOW_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
+	  --platform $(PLATFORM_DIR) --output $(INTEGRATION_TABLES) $(if $(INTEGRATION_NOTE),--note "$(INTEGRATION_NOTE)")
+
+# floorplan picture of the final layout: macros, keep-out, cell density and pins by interface
+floorplan-picture: $(FLOW_BUILD)/final/floorplan.png
+
+$(FLOW_BUILD)/final/floorplan.png: $(FLOW_BUILD)/final/final.def scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py --def $< --platform $(PLATFORM_DIR) --output $@
