@@ -59,3 +59,59 @@ sources.VSS = [["M9", 4.16, 31.0], ["M9", 4.16, 81.0], ["M9", 4.16, 131.0], ["M9
 what = "unread_input"
 names = ["fe_launch_pc"]
 reason = "the front end fetches from the launch PC itself; the launch entry's PC is never a redirect target, since every branch that pushes above it first rewrites it as a reconvergence entry, so synthesis drops the field"
+
+[[fault]]
+name = "keepout_cell"
+build = "python3 tests/faults/intrude_keepout.py cell build/flow/place/placed.def"
+command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $FLOW_HOME/platforms/asap7 --floorplan build/flow/floorplan/floorplan.def --placed build/flow/place/placed.def"
+says = "FAIL: no cell overlaps the keep-out"
+needs = ["build/flow/floorplan/floorplan.def", "build/flow/place/placed.def"]
+
+[[fault]]
+name = "keepout_wire"
+build = "python3 tests/faults/intrude_keepout.py wire build/flow/final/final.def"
+command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $FLOW_HOME/platforms/asap7 --floorplan build/flow/floorplan/floorplan.def --placed build/flow/final/final.def"
+says = "FAIL: no signal wire on M1 to M5 in the keep-out"
+needs = ["build/flow/floorplan/floorplan.def", "build/flow/final/final.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_scan.py cut build/flow/place/placed.v"
+command = "python3 scripts/scan_shift.py build/flow/place/placed.v"
+says = "is cut: constant 0 does not go back to scan_in"
+needs = ["build/flow/place/placed.v"]
+
+[[fault]]
+name = "scan_enable_stuck"
+build = "python3 tests/faults/break_scan.py enable build/flow/place/placed.v"
+command = "python3 scripts/scan_shift.py build/flow/place/placed.v"
+says = "FAIL: the pattern does not pass through chain"
+needs = ["build/flow/place/placed.v"]
+
+[[fault]]
+name = "unreset_done_warp"
+patch = "tests/faults/unreset_done_warp.patch"
+command = "python3 scripts/four_state.py"
+says = "FAIL: a control output was unknown"
+
+[[fault]]
+name = "clock_gates_bypassed"
+build = "python3 tests/faults/bypass_clock_gates.py build/flow/synth/ossa_simt.v"
+command = "python3 scripts/gated_share.py build/flow/synth/ossa_simt.v"
+says = "gated_share: FAIL:"
+needs = ["build/flow/synth/ossa_simt.v"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/swap_to_slvt.py build/flow/place/placed.def"
+command = "python3 scripts/vt_share.py build/flow/place/placed.def"
+says = "vt_share: FAIL:"
+needs = ["build/flow/place/placed.def"]
+
+[[fault]]
+name = "lane_gates_open"
+build = "python3 tests/faults/open_lane_gates.py build/flow/synth/ossa_simt.v"
+command = "python3 scripts/power_ratio.py --netlist build/flow/synth/ossa_simt.v --jobs 2"
+says = "<= 0.15 missed"
+needs = ["build/flow/synth/ossa_simt.v"]
+release = true
