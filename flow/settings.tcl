@@ -76,8 +76,10 @@ set clock_cluster_size 20
 set hold_margin 10
 
 # routing
-# Global routing keeps a share of each layer for pin access, most on M2 and M3 where the cells' pins are.
-set route_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
+# Global routing counts only the gcell edges that a wire crosses, so each layer keeps a reserve for the wires
+# that stay inside one gcell (pin access, jogs): their share at the 99th percentile of gcells, measured on the
+# routed layout by scripts/pin_access.py, with 0.05 more on M2 and M3 for the tracks that cell-pin vias block.
+set route_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 set route_setup_floor -25
 
 # fill
