@@ -63,8 +63,23 @@ which a row piece cannot hold a tap. Row pieces narrower than 14 um are removed,
 between banks. Taps stand every 25 um along each row, inside the 30 um that the kit allows.
 
 Below the macro row (84 + 1.08 um from the north core edge) the logic band is 157.68 - 85.08 = 72.60 um high.
-``stack_ram`` sits at its top centre, 4.32 um below the row, with a soft placement blockage 4 um wide along its
-pin edge for the 200 wires that leave it.
+
+Stack macro
+-----------
+
+``stack_ram`` talks to the branch unit alone, and the branch unit to the lanes' conditions and the scheduler.
+It stands on the south core edge east of the keep-out, 150 um from the west core edge (x = 152.17 to
+160.53 um in die terms, y = 2.16 to 30.16 um), unmirrored, so that its pin edge faces west into the lower logic
+band, where the branch unit and the scheduler settle, and away from the middle of the band, where the four
+bank read buses cross to the collector. All its 208 signal pins lie on that edge, on M4 in 28 um. Each wire
+that leaves it must turn onto a vertical layer, and a strip w um wide offers about w (0.80 / 0.036 + 0.90 /
+0.048) = 41.0 w vertical tracks on M3 and M5 after their reserves. 208 turns need 5.1 um, so a soft placement
+blockage keeps a 6.0 um strip beside the pin edge free of cells. The strip starts 41 um east of the keep-out.
+
+In the first layout the macro stood at the top centre of the band, 4.32 um below the macro row, with its pin
+edge in the middle of the read-bus crossing. Global routing there ended 6 gcell edges over its reserve even
+with the reserves on M4 to M7 cut to 0.10 and 0.05; at the south edge it ends with none (the closure record
+gives the trial and both congestion maps).
 
 Keep-out
 --------
@@ -92,9 +107,18 @@ Pins
    * - ``ls_*`` (408)
      - east, M4
      - request, then return, spread over the core's height.
-   * - ``clk``, ``rst_n``, ``ring_*``, ``scan_*`` (44)
+   * - ``rst_n``, ``ring_*``, ``scan_*`` (43)
      - west, M4
-     - clocks and resets, ring, scan.
+     - reset, ring, scan.
+   * - ``clk``
+     - south, M5
+     - alone, in the middle of the edge (x = 121.50 um).
+
+The clock tree starts at its pin, so the pin stands where the trunk to the registers is shortest. The
+registers' centre lies near the middle of the core, about 80 um from the middle of the south edge and 120 um
+from the middle of the west edge. In the first layout the pin stood in the south-west corner and the trunk ran
+about 200 um before the first clock gates. ``ring_clk`` serves 177 flops of the ring node beside the west edge
+and keeps its place there.
 
 Every port has a buffer next to it.
 
@@ -128,5 +152,50 @@ Routing
 -------
 
 Signals route on M2 to M7 (M1 carries only the rails) and clocks on M4 to M7. M8 and M9 carry only the supply.
-Global routing keeps a share of each layer for pin access (0.30 on M2, 0.25 on M3, 0.10 on M4 and 0.05 above),
-which the congestion maps of the first runs called for.
+Global routing counts a wire only where it crosses a gcell edge (a gcell is 0.57 um square), so the wires that
+stay inside one gcell, pin access and jogs, must fit in a reserve of each layer. ``scripts/pin_access.py``
+measures their share of each gcell's track length on the routed layout:
+
+.. list-table:: In-gcell wiring on the routed layout, share of a gcell's track length
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - 90th percentile
+     - 99th percentile
+     - Reserve
+     - Before
+   * - M2
+     - 0.091
+     - 0.151
+     - 0.20
+     - 0.30
+   * - M3
+     - 0.089
+     - 0.152
+     - 0.20
+     - 0.25
+   * - M4
+     - 0.059
+     - 0.107
+     - 0.10
+     - 0.10
+   * - M5
+     - 0.052
+     - 0.094
+     - 0.10
+     - 0.05
+   * - M6
+     - 0.070
+     - 0.111
+     - 0.10
+     - 0.05
+   * - M7
+     - 0.076
+     - 0.101
+     - 0.10
+     - 0.05
+
+Each reserve is the 99th percentile rounded to 0.05, with 0.05 more on M2 and M3, where the vias to the
+cells' M1 pins block tracks that no wire occupies. The figures come from a trial routed with these reserves
+(the closure record names it); the first layout's reserves came from its congestion maps.

@@ -2,7 +2,8 @@ Ossa-SIMT interface
 ===================
 
 Ossa-SIMT connects to the shader core's front end on its north edge, to the load-store unit on its east edge,
-and to the register ring, scan and clocks on its west edge. This document gives what is seen at those ports
+and to the register ring, scan, resets and ``ring_clk`` on its west edge. The core clock ``clk`` enters in the
+middle of the south edge. This document gives what is seen at those ports
 and in the ring registers, fully enough to build a testbench or a neighbouring block from it. The instruction
 set and the internal pipeline are in the Ossa-SIMT specification.
 
@@ -22,7 +23,7 @@ warp and change its choice only after a transfer.
 Ports
 -----
 
-.. list-table:: Clocks, resets, ring and scan (west edge)
+.. list-table:: Clocks, resets, ring and scan (west edge, ``clk`` on the south edge)
    :header-rows: 1
    :widths: 18 8 8 66
 

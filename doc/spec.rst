@@ -464,20 +464,22 @@ ports carry no function in ``func``.
 Clock tree
 ~~~~~~~~~~
 
-Each clock has its own tree from its west-edge pin. The SRAM macros' clock pins hang on the ``clk`` register
-tree, not on a tree of their own, so the macros are clocked within a few picoseconds of the flops that talk
-to them. The gated branches are balanced with the free ones, and the tree is built to a skew of 30 ps on
-estimated M5 wires. On the routed block ``clk`` reaches its registers after 408 ps at SS with 42 ps of skew,
-and ``ring_clk`` after 131 ps. Port budgets count from the mean arrival, so the constraints are read again
-once the tree is built.
+Each clock has its own tree from its pin: ``clk`` from the middle of the south edge, ``ring_clk`` from the
+west edge. The SRAM macros' clock pins hang on the ``clk`` register tree, not on a tree of their own, so the
+macros are clocked within a few picoseconds of the flops that talk to them. The gated branches are balanced
+with the free ones, and the tree is built to a skew of 30 ps on estimated M5 wires. On the routed block
+``clk`` reaches its registers after 334 ps at SS with 23 ps of skew, and ``ring_clk`` after 180 ps (the
+integration notes give every corner). Port budgets count from the mean arrival, so the constraints are read
+again once the tree is built.
 
 Scan
 ~~~~
 
 Every flop is a scan flop. The kit's scan flop has only an inverted output, so each chain inverts between its
 flops. There are 16 chains on ``clk`` and one on ``ring_clk``, balanced within one flop, on ``scan_in[16:0]``
-and ``scan_out[16:0]``. They are stitched by location after global placement, and no chain ends on the first
-stage of a synchronizer. ``scan_en`` drives every clock gate's test enable, so all flops are clocked during
+and ``scan_out[16:0]``. They are stitched by location after global placement and cut again once the clock tree
+is built, from whole clock leaves in location order, so that nearly every shift path joins two flops of one
+leaf and needs no hold buffer. No chain ends on the first stage of a synchronizer. ``scan_en`` drives every clock gate's test enable, so all flops are clocked during
 shift. In the RTL the scan outputs are tied low.
 
 Clock gating
@@ -522,11 +524,12 @@ The eight register macros stand upright in one row flush with the north edge of 
 from west to east. The two macros of a pair face each other (the west one mirrored, MY) across a 15 um channel
 that holds the bank's arbiter, address mux and read mux, so the grant reaches the pins within the channel. A
 channel of 14 um or more keeps its rows long enough for taps. Pairs are 2 um apart, and the load-store port
-takes a column on the east side. The logic fills the band below the macro row: the scheduler, branch unit and
-``stack_ram`` at its top centre, where the front-end pins reach them over the macros on M5 to M7, the collector
-below the middle of the macro row where the four bank read buses meet, the lanes below and beside it, the
-writeback between the lanes and the bank channels, the load-store port along the east edge and the ring node
-on the west edge.
+takes a column on the east side. The logic fills the band below the macro row: the collector below the middle of
+the macro row where the four bank read buses meet, the lanes below and beside it, the writeback between the
+lanes and the bank channels, the load-store port along the east edge and the ring node on the west edge.
+``stack_ram`` stands on the south core edge east of the keep-out with its pin edge facing west, so the branch
+unit and the scheduler settle in the lower band beside it, away from the read-bus crossing. The front-end
+pins reach the scheduler over the macros on M5 to M7.
 
 A keep-out of 15 x 15 um, centred 40% along the south edge and 20 um inside it, is reserved for the core's
 thermal sensor and process monitor. It gets a hard placement blockage and routing blockages on M1 to M5, so the
