@@ -23,6 +23,8 @@ ANNOTATION_FLOOR = 0.95
 SIM4 = ROOT / "tools" / "sim4.sh"
 ACTIVITY = ROOT / "tools" / "activity.sh"
 POWER_TCL = ROOT / "scripts" / "power.tcl"
+# The specification's figures for the IR-drop budget (W per macro), since the macros have no power model.
+MACRO_ESTIMATES = {"fakeram_256x128": 2.0e-3, "fakeregfile_64x64": 0.5e-3}
 
 
 class CheckError(Exception):
@@ -162,7 +164,42 @@ def power(name, work, saif):
     pad = groups.get("Pad", [0.0] * 4)
     cells = [total - m - p for total, m, p in zip(groups["Total"], macro, pad)]
     return {"internal_w": cells[0], "switching_w": cells[1], "leakage_w": cells[2], "total_w": cells[3],
-            "annotated": share, "report": str(report)}
+            "macro_w": macro[3], "annotated": share, "report": str(report)}
+
+
+def write_summary(path, options, work, results, verdict):
+    """The hand-off table: window, standard-cell and macro power, and the ratio against its limit."""
+    text = netlist.open_text(options.netlist).read()
+    counts = {name: len(re.findall(r"^\s*%s\s" % name, text, re.M)) for name in MACRO_ESTIMATES}
+    estimate = sum(MACRO_ESTIMATES[name] * count for name, count in counts.items())
+    lines = [
+        "Power of the bench runs on %s%s" % (options.netlist, ", parasitics %s" % options.spef if options.spef else ""),
+        "Typical corner (kit Liberty TT), clock period %g ns, activity over each run's measured window" % work.period_ns,
+        "",
+        "%-13s %10s %10s %10s %10s %8s %7s  %s" % ("run", "from ns", "to ns", "cells mW", "macros mW", "ratio",
+                                                  "limit", "result"),
+    ]
+    for name in options.runs:
+        result = results[name]
+        limit = LIMITS.get(name)
+        if limit is None:
+            shown, outcome = "-", "reference"
+        else:
+            shown, outcome = "%.2f" % limit, "pass" if result["ratio"] <= limit else "missed"
+        lines.append("%-13s %10.1f %10.1f %10.3f %10.3f %8.3f %7s  %s"
+                     % (name, result["from_ns"], result["to_ns"], 1e3 * result["total_w"], 1e3 * result["macro_w"],
+                        result["ratio"], shown, outcome))
+    lines += [
+        "",
+        "The ratios count standard cells alone. The macro column is the timer's figure from the macros' own",
+        "typical-only Liberty, whose placeholder tables charge a fixed energy on every clock edge whether a macro",
+        "is enabled or not, so it hardly moves between runs. The specification's estimate for the macros is",
+        "%.1f mW (%s) in every run." % (1e3 * estimate, ", ".join(
+            "%d x %s at %.1f mW" % (count, name, 1e3 * MACRO_ESTIMATES[name]) for name, count in counts.items())),
+        "",
+        "Verdict: %s" % verdict,
+    ]
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def measure(name, work, stamp):
@@ -293,6 +330,7 @@ def main():
         verdict = "INCOMPLETE"
         print("power_ratio: not measured: %s" % ", ".join(left_out))
     (work / "power_ratio.json").write_text(json.dumps(summary, indent=1))
+    write_summary(work / "summary.txt", options, work, results, verdict)
     print("power_ratio: %s: standard-cell power at the typical corner, macros left out%s"
           % (verdict, ", with parasitics" if options.spef else ", without parasitics (estimate)"))
     return 0 if verdict == "PASS" else 1
