@@ -1,91 +1,257 @@
 Ossa-SIMT integration notes
 ===========================
 
-Ossa-SIMT is delivered as a flat hard block for the shader core, which places four of them. This note says
-what the core and the chip must provide and what the block's views assume. The ports and their protocols
-are in the Ossa-SIMT interface document, and the reasons behind the numbers are in the specification.
+Ossa-SIMT is a flat hard block of 243.00 x 162.00 um. The GPU places 192 of them, four in each of its 48
+shader cores, and the shader core's clock tree balances its four copies. The block runs on two clocks of its
+own and one supply pair. It talks to the front end on its north edge, to the load-store unit on its east edge
+and to the register ring, scan and resets on its west edge, and takes ``clk`` in the middle of its south edge.
+This note gives what the core and the chip must provide and what the block's views assume. The ports and
+their protocols are in the Ossa-SIMT interface document, and the reasons behind the numbers are in the
+Ossa-SIMT specification.
+
+The tables are read from the final build and the sign-off run by ``scripts/integration_tables.py``. ``make
+integration-tables`` writes them to ``integration_tables.rst`` beside this file, and they are included here
+from it, so every figure below is that of the views handed off.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-source
+   :end-before: .. end-source
 
 Views
 -----
 
-``make views`` builds the hand-off set under ``build/flow/views/``:
+``make views`` builds the hand-off set under ``$(FLOW_BUILD)/views``. ``make views-check`` reads it back in
+the open timer and layout tool, and ``make views-commit`` copies the LEF, Liberty and SDC files to ``views/``
+in the repository.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-views
+   :end-before: .. end-views
+
+The GDS holds the standard cells merged in. The SRAM macros are empty cells referenced by name, which the
+memory compiler's layout replaces at chip assembly. The LEF's supply pins are the M9 straps of the block's
+grid. The Liberty models are extracted from the final layout at SS and FF, each in a session of its own from
+the ``func`` constraints without the port drivers. There is no typical model, and neither model carries
+power. The netlist is the final one with scan, for equivalence checks and gate-level simulation at chip level.
+
+Floorplan and pins
+------------------
+
+The eight register macros stand in one row along the north edge, in four bank pairs whose pin edges face each
+other across a 15 um channel. The stack macro stands on the south core edge, east of the keep-out, with its
+pins facing west. The logic fills the band below the macro row. ``make floorplan-picture`` draws this from the
+final DEF as ``$(FLOW_BUILD)/final/floorplan.png``, and the Ossa-SIMT floorplan document derives the sizes.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-macros
+   :end-before: .. end-macros
+
+The front-end pins are spread over the north edge on M5 and the load-store pins over the east edge on M4, in
+the order of their interfaces. The resets, ``ring_clk``, the ring and the scan ports are on the west edge on
+M4. ``clk`` stands alone in the middle of the south edge, where the block's clock tree is shortest. Every port
+has a buffer next to it, every input enters a flop and every output leaves one.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-pins
+   :end-before: .. end-pins
+
+Keep-out
+--------
+
+The block reserves an area of 15 x 15 um in its logic band for the core's thermal sensor and process monitor,
+centred 40% along the south edge of the core and 20 um inside it. The area holds no cell of the block and no
+wire of the block on M1 to M5. The block's signals cross it on M6 and M7, and its grid on M6 and above passes
+over it.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-keep-out
+   :end-before: .. end-keep-out
+
+Note that the abstract does not show the area as free. The LEF obstructs every metal layer over the whole
+outline, keep-out included, and it offers no channel through which the sensor's wires could leave the area.
+A tool that reads only the LEF will therefore place nothing there, and the way in for the sensor's wires must
+be agreed before the LEF is final.
+
+Clocks
+------
+
+``clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns, and the two are unrelated. In scan shift both run at 10 ns.
+Each clock has a tree of its own inside the block, which starts at its pin. The SRAM macros hang on the ``clk``
+register tree, so they are clocked within a few picoseconds of the flops around them. The table gives the
+insertion delay from each pin to the block's flops and their skew by corner, from the clock report of the
+final layout.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-clocks
+   :end-before: .. end-clocks
+
+The shader core's clock tree must balance the ``clk`` pins of its four copies against these insertion delays.
+Each pin is a sink that already carries the block's delay, so the core's tree must deliver the edge there
+earlier than at its own flops by that amount. The registers inside every copy then see the same edge as the
+core's own registers beside them. The same holds for ``ring_clk``, where the 10 ns period leaves more room.
+The Liberty models carry the delay as the clock pin's min and max clock tree path, so the core's tree and its
+timer can take it from there. The port timing below counts from the clock pin and is correct only on a tree
+balanced this way.
+
+Port timing
+-----------
+
+The block was closed against the budgets below, which count from the mean clock arrival at the block's
+registers. They hold in both modes. No path runs from an input to an output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
-
-   * - View
-     - Contents
-   * - ``ossa_simt.gds``
-     - Layout, merged with the standard cells. The SRAM macros are black boxes referenced by name, to be
-       replaced by the memory compiler's layout at chip assembly.
-   * - ``ossa_simt.lef``
-     - Abstract: outline, pins, obstructions on M1 to M7, supply pins on M9.
-   * - ``ossa_simt_ss.lib``, ``ossa_simt_ff.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session of its own from the ``func``
-       constraints without the driving cells.
-   * - ``ossa_simt.v``
-     - Final netlist with scan.
-   * - ``ossa_simt_*.spef``
-     - Parasitics per corner.
-   * - ``func.sdc``, ``shift.sdc``
-     - The block's constraints by mode.
-
-Every timing figure that passes through an SRAM macro rests on its typical-only Liberty view with a 10%
-derate, so it is an estimate until the memory compiler's corner views replace it.
-
-Clocks and resets
------------------
-
-``clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns, unrelated. In scan shift both run at 10 ns. The block's
-clock tree starts at the ``clk`` and ``ring_clk`` pins, and the core's tree must balance to the block's
-insertion delay, which the Liberty views carry in their arcs. ``rst_n`` and ``ring_rst_n`` are asynchronous
-and synchronized inside, so they need no timing at the core level beyond a bound of one ``clk`` period, and
-each must stay low for at least four cycles of its clock. The load-store unit must discard this slice's
-outstanding requests and returns before ``rst_n`` rises.
-
-Port budgets
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 60
+   :widths: 28 18 54
 
    * - Ports
      - Outside delay
-     - Assumption
+     - Driver and load assumed
    * - ``fe_*`` (north)
      - 500 ps
-     - The front end is adjacent. Driver BUFx4, load 4 fF.
+     - The front end is adjacent. BUFx4, 4 fF.
    * - ``ls_*`` (east)
      - 680 ps
-     - The load-store unit is across the core. Driver BUFx4, load 8 fF.
+     - The load-store unit is across the core. BUFx4, 8 fF.
    * - ``ring_*``, ``scan_*`` (west)
      - 4.5 ns
-     - At 100 MHz. Driver BUFx4, load 4 fF.
+     - At the ring's and the tester's 100 MHz. BUFx4, 4 fF.
 
-The budgets count from the mean clock arrival at the block's registers. Every input enters a flop and every
-output leaves one, with a buffer at each port, and no path runs from an input to an output.
+The Liberty models give what the block really needs at its pins. The setup and hold times and the clock to
+output times count from the clock edge at the pin, so they hold the insertion delay.
 
-Floorplan and keep-out
-----------------------
+.. include:: integration_tables.rst
+   :start-after: .. begin-port-timing
+   :end-before: .. end-port-timing
 
-The outline, pin edges, macro row and power grid are in the floorplan document. The block reserves a
-15 x 15 um area in its logic band, centred 40% along the south edge of the core and 20 um inside it, for the
-core's thermal sensor and process monitor. It holds no cells and no wires on M1 to M5 of the block; the
-block's signals cross it on M6 and M7.
+``fe_launch_pc`` has no load inside the block, since the front end fetches from the launch PC itself, so it
+has no arc, but it must still be driven. The reset inputs are asynchronous and need no timing at chip level
+beyond the bound of one ``clk`` period from the pin to the first synchronizer stage, which the block meets
+inside. The scan ports are timed in ``shift`` only, against the budgets in ``ossa_simt_shift.sdc``, and no
+Liberty model covers that mode.
 
-Power
------
+Resets
+------
 
-The supply pins VDD and VSS are straps on M9. The static drop inside the block is held to 3% per rail with one
-feed point per rail every 50 um on M9 and the register macros at 2.0 mW each and the stack macro at 0.5 mW
-(estimates: the macros have no power model). The chip's own grid adds its drop on top, so the chip's budget
-must leave this block its 3%.
+Each reset input passes through a two-flop synchronizer in its own clock domain, and the domain's flops are
+then reset synchronously. No flop has an asynchronous reset. The synchronized reset asserts two or three
+cycles after the input falls and releases two or three cycles after it rises (Ossa-SIMT interface, section
+Resets). At power-up the chip brings the block up in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Start ``clk`` and ``ring_clk``.
+   * - 2
+     - Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least four
+       ``ring_clk`` cycles.
+   * - 3
+     - Release ``ring_rst_n``. The ring configuration is now clear, so every warp is disabled. Shifts are
+       honoured from the first ``ring_clk`` edge, capture and update from the fourth edge after the release.
+   * - 4
+     - Shift the 80 configuration bits into the ring, the bit for position 0 first, and update. The warp
+       enables reach ``clk`` two or three ``clk`` cycles after the update edge.
+   * - 5
+     - Release ``rst_n``. Within five rising edges of ``clk``, ``ls_ret_ready`` rises and
+       ``fe_launch_ready[w]`` rises for each enabled warp. A launch in the first cycle in which the ready is high
+       is accepted.
+
+Steps 3 and 4 may also follow step 5, in which case the launch readys rise once the enables arrive. A core
+reset alone keeps the ring configuration, and a ring reset alone disables every warp without touching the
+core's state. While the core is in reset, every valid and ready output of the core interfaces is low, and
+the register file and the stack memory keep their contents.
+
+Rules for the neighbours
+------------------------
+
+The block is correct only if the front end and the load-store unit keep the rules below. Each rule is stated
+in the section of the Ossa-SIMT interface document that is named with it.
+
+.. list-table:: Front end
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - Interface section
+   * - Every transfer is valid/ready on the rising edge of ``clk``. A valid, once raised, stays high with its
+       payload unchanged until the transfer.
+     - Conventions
+   * - An instruction or a launch transfers when its valid and the ready bit of the warp named in its payload
+       are both high. The front end may present any warp, and changes its choice only after a transfer.
+     - Conventions
+   * - ``fe_launch_mask`` is never zero.
+     - Ports
+   * - A warp's instructions are delivered from the start PC of its launch, and after a redirect from the
+       redirect's PC.
+     - Warp launch and completion, Instructions and redirects
+   * - After a BRA, SYNC or EXIT of a warp, nothing more is delivered for that warp until a redirect or a
+       completion for it has transferred.
+     - Instructions and redirects
+
+.. list-table:: Load-store unit
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - Interface section
+   * - ``ls_ret_valid`` keeps the valid/ready rule of the front end above.
+     - Conventions
+   * - Accesses to one address are performed in the order of their requests, so a load after a store to the
+       same address returns the stored word.
+     - Load-store requests
+   * - For each request row of a load, exactly one row returns, with the same tag and row number. It may come
+       after any latency and in any order with other returns. A store gets no return.
+     - Load-store requests
+   * - Before ``rst_n`` rises, every request of this block that the unit still holds and every return that it
+       still has to deliver (one waiting on ``ls_ret_ready`` included) is discarded. Otherwise an old return
+       could match the tag of a new load.
+     - Resets
+
+The ring master shifts 80 bits with the bit for position 0 first and then updates (Ossa-SIMT interface,
+section Register ring).
+
+Power and drop
+--------------
+
+The block's power is measured twice at the typical corner, with parasitics. The power runs take the bench's
+activity on the final netlist in each run's window, and the sign-off's power check takes the workload run.
+The macros have no power model, so every figure that includes them is an estimate, and the two sources count
+the macros differently.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-power
+   :end-before: .. end-power
+
+The chip's grid connects to the VDD and VSS straps on M9. The static drop inside the block is held to 3% per
+rail with the supply fed at the points below. The chip's own grid adds its drop on top, so the chip's budget
+must leave this block its 3% and feed the straps at least as densely as the analysis assumed.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-drop
+   :end-before: .. end-drop
 
 Scan
 ----
 
-There are 17 scan chains: chains 0 to 15 on ``clk`` and chain 16 on ``ring_clk``, balanced within one flop.
-``scan_en`` high shifts them and opens every clock gate. The kit's scan flop has only an inverted output, so
-each chain inverts at every flop; the chain lengths are in the run records.
+Every flop of the block is a scan flop. The chains on ``clk`` and the one on ``ring_clk`` are stitched by
+location after placement and cut again from whole clock leaves after the clock tree, so a chain crosses few
+leaves. ``scan_en`` high shifts them and opens every clock gate, with both clocks at 10 ns. The kit's scan flop
+has only an inverted output, so each chain inverts at every flop, and whether its output comes out inverted
+depends on its length.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-scan
+   :end-before: .. end-scan
+
+Estimates
+---------
+
+The macros come with a typical Liberty view and no power model, so every figure that rests on them is an
+estimate until the memory compiler's corner views replace them.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-estimates
+   :end-before: .. end-estimates

@@ -550,8 +550,9 @@ def clock_section(report_path, models, transition):
                        ["Clock", "Corner", "Flops", "Insertion delay", "Latency", "Skew", "Largest slew",
                         "Macros from the mean", "Liberty tree path"], rows, [10, 8, 8, 10, 14, 8, 8, 16, 14])
     lines += ["The insertion delay is the mean latency over the clock's flops, where a flop's latency is the midpoint "
-              "of its early and late arrival. The Liberty tree path is the block model's min and max clock tree path "
-              "at a clock transition of %s ps, which is what a timer sees at the pin." % number(transition), ""]
+              "of its early and late arrival. The macro column gives the number of macros on the clock and the spread "
+              "of their latency about that mean. The Liberty tree path is the block model's min and max clock tree "
+              "path at a clock transition of %s ps, which is what a timer sees at the pin." % number(transition), ""]
     return lines, wires
 
 
@@ -711,7 +712,7 @@ def read_power(summary_path):
             "estimate_text": estimate.group(2), "title": lines[0], "corner": corner}
 
 
-def power_section(power, summary_path):
+def power_section(power, summary_path, report):
     rows = [[run["run"], "%s to %s" % (number(run["from"], 1), number(run["to"], 1)), number(run["cells"], 3),
              number(run["macros"], 3), number(run["ratio"], 3), run["limit"], run["result"]] for run in power["runs"]]
     lines = list_table("Power by run (``%s``, verdict %s)" % (shown(summary_path), power["verdict"]),
@@ -721,18 +722,43 @@ def power_section(power, summary_path):
               "macro column is the timer's figure from the macros' typical-only Liberty, whose power tables are "
               "placeholders, so it is not a macro power. The estimate that stands in for it is %s mW (%s) in every "
               "run." % (power["corner"].rstrip("."), number(power["estimate"], 1), power["estimate_text"]), ""]
+    figures = report["figures"]
+    total = figures["power_mw"]
+    macros = figures["macro_power_mw"]
+    rows = [["Total", number(total, 2)], ["Macros", number(macros, 2)],
+            ["Standard cells", number(total - macros - figures.get("pad_power_mw", 0.0), 2)]]
+    rows += [[label, number(figures[name], 2)] for label, name in (
+        ("of which clock network", "clock_power_mw"), ("of which leakage", "leakage_power_mw")) if name in figures]
+    lines += list_table("Power in the sign-off's power check: %s" % report["total"].get("text", ""),
+                        ["Part", "mW"], rows, [60, 40])
     return lines
 
 
-def drop_section(signoff, config, limits):
-    report_path = need(signoff / "report.json", "signoff run ... --only ir")
+def read_signoff(signoff):
+    """The power and ir checks of a sign-off run's report."""
+    report_path = need(signoff / "report.json", "signoff run ... --only power,ir")
     try:
         report = json.loads(report_path.read_text())
     except json.JSONDecodeError as error:
         raise InputError("%s cannot be read: %s" % (shown(report_path), error))
-    check = report.get("checks", {}).get("ir")
-    if not check or not check.get("items"):
-        raise InputError("%s holds no ir check; run the sign-off with ir" % shown(report_path))
+    checks = report.get("checks", {})
+    for name in ("power", "ir"):
+        if not checks.get(name, {}).get("items"):
+            raise InputError("%s holds no %s check; run the sign-off with it" % (shown(report_path), name))
+    figures = checks["power"].get("figures", {})
+    for name in ("power_mw", "macro_power_mw", "leakage_power_mw"):
+        if not isinstance(figures.get(name, {}).get("value"), (int, float)):
+            raise InputError("%s: the power check has no figure %s" % (shown(report_path), name))
+    total = next((item for item in checks["power"]["items"] if item.get("name") == "total"), None)
+    if total is None:
+        raise InputError("%s: the power check has no total" % shown(report_path))
+    return {"path": report_path, "power": checks["power"], "ir": checks["ir"], "total": total,
+            "figures": {name: value["value"] for name, value in figures.items() if "value" in value}}
+
+
+def drop_section(signoff, report, config):
+    report_path = report["path"]
+    check = report["ir"]
     sources = config.get("power", {}).get("sources", {})
     rows = []
     feeds = []
@@ -767,17 +793,15 @@ def drop_section(signoff, config, limits):
         else:
             where = "; ".join("(%s, %s)" % (number(float(p[1]), 2), number(float(p[2]), 2)) for p in points)
         feeds.append([net, ", ".join(layers), str(len(points)), where])
-    macro_power = limits.get("power", {}).get("macro_mw", {})
     lines = list_table("Static drop per rail (sign-off run in ``%s``)" % shown(signoff),
                        ["Rail", "Check", "Worst drop", "Limit", "Mean drop (mV)", "Worst at (um)", "Feed points"],
                        rows, [8, 8, 16, 8, 12, 36, 12])
     lines += list_table("Feed points of the drop analysis (signoff/ossa_simt.toml, [power] sources)",
                         ["Rail", "Layer", "Points", "Positions (um)"], feeds, [10, 10, 10, 70])
     supply, drawn = analysed["VDD"]
-    lines += ["The analysis is static, at %s V with %s mW drawn and an ideal supply at every feed point. The standard "
-              "cells take their power from the sign-off's ``func`` run and the macros the estimates %s. The drop is "
-              "given as a share of the supply." % (number(supply, 2), number(drawn * 1e3, 1), ", ".join(
-                  "``%s`` %s mW" % (name, number(float(value), 1)) for name, value in sorted(macro_power.items()))), ""]
+    lines += ["The analysis is static, at %s V with an ideal supply at every feed point, and draws %s mW, the "
+              "total of the sign-off's power check. The drop is given as a share of the supply."
+              % (number(supply, 2), number(drawn * 1e3, 1)), ""]
     return lines
 
 
@@ -818,7 +842,7 @@ def scan_section(design, tracer, library, netlist_path):
     return lines
 
 
-def estimate_section(models, wires, power, limits, config, platform):
+def estimate_section(models, wires, power, report, limits, config, platform):
     rows = []
     kit = os.path.join(platform, "lib", "NLDM")
     typical_only = []
@@ -838,10 +862,14 @@ def estimate_section(models, wires, power, limits, config, platform):
                      % (", ".join("``%s``" % name for name in typical_only), derate)])
     macro_power = limits.get("power", {}).get("macro_mw", {})
     if macro_power:
-        rows.append(["Macro power, and so the static drop and the block's total power",
-                     "Fixed estimates from the specification's limits: %s. The macros have no power model."
+        rows.append(["Macro power in the power runs' estimate",
+                     "Fixed figures from the specification's limits: %s. The macros have no power model."
                      % ", ".join("``%s`` %s mW" % (name, number(float(value), 1))
                                  for name, value in sorted(macro_power.items()))])
+    for name, figure in (("power", "Sign-off power check"), ("ir", "Static drop")):
+        notes = report[name].get("notes") or []
+        if notes:
+            rows.append([figure, "The sign-off's own notes: %s." % "; ".join(note.rstrip(".") for note in notes)])
     rows.append(["Macro column of the power runs", "The timer's reading of placeholder power tables in the macros' "
                  "typical-only Liberty (%s mW in the workload run)." % number(
                      next(run["macros"] for run in power["runs"] if run["run"] == "workload"), 3)])
@@ -902,6 +930,7 @@ def main():
         library = liberty.Library(liberty.kit_files())
         tracer = scan_shift.Tracer(design, library)
         power = read_power(power_path)
+        report = read_signoff(signoff)
 
         clock_lines, wires = clock_section(clock_path, models, options.transition)
         macro_lines, keepout_lines = floorplan_section(def_path, abstract, options.platform)
@@ -912,10 +941,10 @@ def main():
             ("keep-out", keepout_lines),
             ("clocks", clock_lines),
             ("port-timing", timing_section(models, options.transition, port_loads(limits))),
-            ("power", power_section(power, power_path)),
-            ("drop", drop_section(signoff, config, limits)),
+            ("power", power_section(power, power_path, report)),
+            ("drop", drop_section(signoff, report, config)),
             ("scan", scan_section(design, tracer, library, path_of("ossa_simt.v"))),
-            ("estimates", estimate_section(models, wires, power, limits, config, options.platform)),
+            ("estimates", estimate_section(models, wires, power, report, limits, config, options.platform)),
         ]
     except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError, netlist.NetlistError) as error:
         print("integration_tables: FAIL: %s" % error)
