@@ -238,9 +238,9 @@ Scan
 
 Every flop of the block is a scan flop. The chains on ``clk`` and the one on ``ring_clk`` are stitched by
 location after placement and cut again from whole clock leaves after the clock tree, which keeps most shift
-paths inside one leaf. ``scan_en`` high shifts them and opens every clock gate, with both clocks at 10 ns. The kit's scan flop
-has only an inverted output, so each chain inverts at every flop, and whether its output comes out inverted
-depends on its length.
+paths inside one leaf. ``scan_en`` high shifts them and opens every clock gate, with both clocks at 10 ns.
+The kit's scan flop has only an inverted output, so each chain inverts at every flop, and whether its output
+comes out inverted depends on its length.
 
 .. include:: integration_tables.rst
    :start-after: .. begin-scan
