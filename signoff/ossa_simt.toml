@@ -115,3 +115,24 @@ command = "python3 scripts/power_ratio.py --netlist build/flow/synth/ossa_simt.v
 says = "<= 0.15 missed"
 needs = ["build/flow/synth/ossa_simt.v"]
 release = true
+
+# hand-off views committed under views/ (make views-commit), equal to those just built
+[[rebuilt]]
+committed = "views/ossa_simt.lef"
+built = "build/flow/views/ossa_simt.lef"
+
+[[rebuilt]]
+committed = "views/ossa_simt_ss.lib"
+built = "build/flow/views/ossa_simt_ss.lib"
+
+[[rebuilt]]
+committed = "views/ossa_simt_ff.lib"
+built = "build/flow/views/ossa_simt_ff.lib"
+
+[[rebuilt]]
+committed = "views/ossa_simt_func.sdc"
+built = "build/flow/views/ossa_simt_func.sdc"
+
+[[rebuilt]]
+committed = "views/ossa_simt_shift.sdc"
+built = "build/flow/views/ossa_simt_shift.sdc"
