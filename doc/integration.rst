@@ -67,10 +67,11 @@ over it.
    :start-after: .. begin-keep-out
    :end-before: .. end-keep-out
 
-Note that the abstract does not show the area as free. The LEF obstructs every metal layer over the whole
-outline, keep-out included, and it offers no channel through which the sensor's wires could leave the area.
-A tool that reads only the LEF will therefore place nothing there, and the way in for the sensor's wires must
-be agreed before the LEF is final.
+The abstract LEF shows the area free on M1 to M5: ``make views`` cuts the writer's cover of those layers
+around it (``scripts/lef_keepout.py``), so a tool that reads only the LEF can place the sensor there. Above M5
+the LEF covers the area, since the block's signals and grid cross it on M6 and up. The block leaves no channel
+through which the sensor's wires could leave the area, so the way in for them (for example vias from tracks
+of M6 or M7 that the block gives up) must be agreed before the LEF is final.
 
 Clocks
 ------
@@ -97,7 +98,12 @@ Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at the block's
-registers. They hold in both modes. No path runs from an input to an output.
+registers. They hold in both modes. No path runs from an input to an output. The hand-off SDC files take the
+clock pin of an ungated register as the reference for these delays, since the open timer passes no clock edge
+through the clock gates while ``scan_en`` is high. For ``clk`` this is the first stage of the core reset
+synchronizer (``u_core_reset.meta``), clocked 3.3 ps before the mean arrival at SS and 1.4 ps before it at FF.
+For ``ring_clk`` it is the first stage of an error synchronizer (``u_ring.g_error[1].u_error_sync.meta``),
+1.9 ps before the mean at SS and 0.3 ps after it at FF.
 
 .. list-table::
    :header-rows: 1
