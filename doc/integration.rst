@@ -231,6 +231,14 @@ the macros differently.
    :start-after: .. begin-power
    :end-before: .. end-power
 
+``make power`` rebuilds the four power runs under ``build/flow/power``. Each run simulates the final netlist
+(``ossa_simt.v`` of the views) twice with zero-delay cell models and the same seed: the first must pass the
+bench and gives the run's window, the second records the switching activity (SAIF, ``<run>.saif``) from the
+window's start to its end. The timer then reads the activity with the typical-corner SPEF and reports each
+run's power (``power_<run>.txt``), and ``summary.txt`` gives the table above. The activity is kept and reused
+while the netlist, the cell models, the bench and its cases are unchanged; a new netlist rebuilds it, which
+takes about 20 minutes with two runs side by side.
+
 The chip's grid connects to the VDD and VSS straps on M9. The static drop inside the block is held to 3% per
 rail with the supply fed at the points below. The chip's own grid adds its drop on top, so the chip's budget
 must leave this block its 3% and feed the straps at least as densely as the analysis assumed.

@@ -12,3 +12,17 @@ run-3,aa67035+ 2026-12-20,final and views,0.117,0.000,0.008,9,0,
 run-4,f8ebbf1+ 2026-12-20,sign-off (full),0.090,0.000,0.007,3,0,10440
 run-5,558740f+ 2026-12-20,sign-off (full),0.076,0.000,0.008,6,0,10828
 run-6,fb31763 2026-12-20,sign-off (full),0.076,0.000,0.008,6,0,10828
+ta,1d19bb6+ 2026-12-20,global route,0.028,0.000,0.007,0,,10519
+tb,1d19bb6+ 2026-12-20,global route,0.050,0.000,0.008,0,,10489
+tc,1d19bb6+ 2026-12-20,global route,0.062,0.000,0.008,0,,10279
+tc2,1d19bb6+ 2026-12-20,global route,0.064,0.000,0.008,0,,10448
+tk1,1d19bb6+ 2026-12-20,global route,0.106,0.000,0.008,0,,10388
+tk2,1d19bb6+ 2026-12-20,global route,0.069,0.000,0.007,0,,10417
+tk3,1d19bb6+ 2026-12-20,global route,0.051,0.000,0.008,0,,10583
+th1,1d19bb6+ 2026-12-20,global route,0.107,0.000,0.008,0,,9987
+th2,1d19bb6+ 2026-12-20,global route,0.097,0.000,0.009,0,,9917
+th3,1d19bb6+ 2026-12-20,global route,0.051,0.000,0.012,0,,9931
+th5,1d19bb6+ 2026-12-20,global route,0.091,0.000,0.010,0,,9919
+ck1,1d19bb6+ 2026-12-20,global route,0.105,0.000,0.010,0,,9878
+ck2,1d19bb6+ 2026-12-20,global route,0.091,0.000,0.010,0,,10010
+rv1,9e09695+ 2026-12-20,global route (then routed clean to GDS),0.104,0.000,0.010,0,,9919

@@ -9,16 +9,16 @@ ossa_simt,bench_partial_half_from_ns,1764.38
 ossa_simt,bench_partial_half_to_ns,67986.9
 ossa_simt,bench_workload_from_ns,1888.12
 ossa_simt,bench_workload_to_ns,55188.1
-ossa_simt,cell_area_um2,10828
+ossa_simt,cell_area_um2,9936.59
 ossa_simt,core_area_um2,37635.1
 ossa_simt,die_area_um2,39366
 ossa_simt,excepted_endpoints,592
 ossa_simt,exceptions,19
-ossa_simt,hold_slack_ns,0.007733
+ossa_simt,hold_slack_ns,0.01236
 ossa_simt,max_delays_ns,1.25
 ossa_simt,period_ns,1.25
-ossa_simt,power_mw,48.7914
-ossa_simt,setup_slack_ns,0.075973
+ossa_simt,power_mw,48.0711
+ossa_simt,setup_slack_ns,0.115021
 ossa_simt,synth_cells,53404
 ossa_simt,timed_endpoints,49382
-ossa_simt,wire_length_um,612267
+ossa_simt,wire_length_um,601714
