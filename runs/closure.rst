@@ -266,5 +266,45 @@ the block's hold inside is seen 4 to 6 ps worse, which leaves 6 ps or more.
 Run
 ---
 
-Run 7 is ``make signoff SIGNOFF_ARGS=--record`` on the layout above; its verdict and figures are in
-``runs/runs.csv`` and ``runs/signoff.csv``.
+Run 7 was ``make signoff SIGNOFF_ARGS=--record`` on commit 81e0b87's layout (1,985 s). The sign-off command
+passed 30 checks (the record was written, not compared), with the goals check holding the die area to
+39,366 um2, the faults check planting the seven quick faults of the project's own checks and the rebuilt
+check finding the committed views equal to the built ones. The project's own checks passed: 148 floorplan
+targets, 99.60% of flops gated, 3.17% SLVT, idle and partial-load power ratios of 0.062, 0.381 and 0.345, all
+17 chains shifting and no unknown control output. The release runs on the same commit are in
+``runs/release.rst``.
+
+.. list-table:: Run 6 against run 7 (sign-off figures)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 6
+     - Run 7
+   * - Setup slack at SS
+     - +76.0 ps
+     - +115.0 ps
+   * - Hold slack at FF
+     - +7.7 ps
+     - +12.4 ps
+   * - Standard-cell area
+     - 10,828 um2
+     - 9,937 um2
+   * - Wire length
+     - 612,267 um
+     - 601,714 um
+   * - Static IR drop, worst rail
+     - 2.65% (VSS)
+     - 2.35% (VDD)
+   * - Power (sign-off, workload)
+     - 48.79 mW
+     - 48.07 mW
+   * - Idle, partial-load power ratios
+     - 0.081, 0.417, 0.379
+     - 0.062, 0.381, 0.345
+   * - SLVT share
+     - 0.76%
+     - 3.17%
+
+The timing repair of run 7 used 2,045 SLVT cells against about 570 in run 6. We did not trace which paths
+took them; the share stays far under the 28% limit.

@@ -26,3 +26,6 @@ th5,1d19bb6+ 2026-12-20,global route,0.091,0.000,0.010,0,,9919
 ck1,1d19bb6+ 2026-12-20,global route,0.105,0.000,0.010,0,,9878
 ck2,1d19bb6+ 2026-12-20,global route,0.091,0.000,0.010,0,,10010
 rv1,9e09695+ 2026-12-20,global route (then routed clean to GDS),0.104,0.000,0.010,0,,9919
+run-7,81e0b87 2026-12-20,sign-off (full) with --record,0.115,0.000,0.012,0,0,9937
+run-8,81e0b87 2026-12-20,sign-off release run (all checks and faults),0.115,0.000,0.012,0,0,9937
+run-9,81e0b87 clean clone 2026-12-20,make signoff from RTL (full),0.115,0.000,0.012,0,0,9937

@@ -1,0 +1,113 @@
+Ossa-SIMT release notes
+=======================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Ossa-SIMT to chip integration: the SIMT warp execution slice at
+``LANES`` = 4, built flat in ASAP7 at 800 MHz, signed off by the sign-off command in a release run. The RTL is
+the one frozen at the first full pass; since then only the layout, the hand-off views, the testbench, the
+project's checks and the documents have changed.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, SRAM simulation models
+     - ``rtl/``, ``rtl/macros/``
+   * - Specification, interface, floorplan and integration notes, review table
+     - ``doc/``
+   * - Reference model, testbench and cases
+     - ``model/``, ``tb/``, ``tests/``
+   * - Constraints of the modes ``func`` and ``shift``
+     - ``constraints/``
+   * - Layout flow by stage, sign-off configuration and limits
+     - ``flow/``, ``signoff/``
+   * - Hand-off views kept in the repository: LEF, Liberty at SS and FF, SDC of each mode
+     - ``views/`` (``make views-commit``; the sign-off command holds them equal to the built ones)
+   * - Views built by ``make views``: GDS, netlist, SPEF at SS, TT and FF, and the above
+     - ``build/flow/views/``
+   * - Power runs with their activity (``make power``)
+     - ``build/flow/power/``
+   * - Run records and pictures
+     - ``runs/``
+
+Figures
+~~~~~~~
+
+The figures come from run 7 (``make signoff SIGNOFF_ARGS=--record``) and the release run, both on the layout
+of this release; ``runs/release.rst`` records the runs and ``runs/signoff.csv`` the sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Release 1.0
+   * - Setup at SS, ``func``, 1.25 ns
+     - >= 0
+     - +115.0 ps
+   * - Hold at FF, both modes
+     - >= 0
+     - +12.4 ps
+   * - Throughput on the mixed workload
+     - <= 10 cycles per warp instruction
+     - 9.66
+   * - Static IR drop, worst rail
+     - <= 3%
+     - 2.35% (VDD)
+   * - Idle and partial-load power over full load (standard cells, typical corner)
+     - <= 15% and <= 45%
+     - 6.2%, 38.1% and 34.5%
+   * - Die, core
+     - 1.5:1 at 54% starting utilization
+     - 243.00 x 162.00 um, 238.68 x 157.68 um
+   * - ``clk`` insertion delay and skew at SS
+     - 
+     - 333.6 ps, 23.0 ps
+   * - Cells: synthesized, in the layout without fill and taps
+     - 
+     - 53,404, 64,526
+   * - Standard-cell area
+     - 
+     - 9,937 um2
+
+Changes since the first signed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The stack macro moved from the middle of the logic band to the south core edge, east of the keep-out,
+  with its pin edge facing west. Global routing now ends with no overflow.
+* ``clk`` enters in the middle of the south edge instead of the west edge, which cut the insertion delay at
+  SS from 408 to 334 ps and the skew from 42 to 23 ps.
+* The scan chains are cut again from whole clock leaves after the clock tree, which took the hold buffers
+  from 14,699 to 4,805 and raised the worst hold at FF from +7.7 to +12.4 ps.
+* Each routing layer's reserve comes from the measured share of in-gcell wiring.
+* The LEF leaves the keep-out open on M1 to M5, and the hand-off SDCs count port delays from an ungated
+  register, so that the open timer clocks them in both modes.
+* The testbench checks the age order among ready warps, the completion delay after a warp's last request row
+  and the issue bound after a lane instruction. The specification gives these bounds and the memory port's
+  request rate of three rows in five cycles.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The SRAM macros have typical-only timing views and no power model. Every path through them is timed with a
+  10% derate on the typical view, and their power is the specification's estimate (16.5 mW) in the power runs
+  and the placeholder Liberty's figure in the sign-off's power and drop analysis.
+* The memory port sends LD and ST rows three in five cycles, because the load-store port's request queue
+  holds three rows and a credit comes back five cycles after its row's dispatch. A deeper queue would give one
+  row a cycle; the workload meets its bound without it, so the RTL stayed frozen.
+* Hold at FF has 12.4 ps in hand. In the shader core the block's inner hold has been seen 4 to 6 ps worse
+  than alone, which leaves 6 ps or more.
+* The sign-off command runs DRC on a sample of the die's windows, not on all of them.
+* The keep-out offers no channel for the sensor's wires, which the chip must agree with the block.
+* One control mutant survives: a clock-gate enable of the load-store port that only saves power and changes
+  no output (testbench README).
+* The idle power limit is far from the measured ratio, so the power ratio check catches only a large loss of
+  clock gating.
