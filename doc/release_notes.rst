@@ -40,8 +40,8 @@ Contents
 Figures
 ~~~~~~~
 
-The figures come from run 7 (``make signoff SIGNOFF_ARGS=--record``) and the release run, both on the layout
-of this release; ``runs/release.rst`` records the runs and ``runs/signoff.csv`` the sign-off figures.
+The figures come from run 7 (``make signoff SIGNOFF_ARGS=--record``) and the release run, both on the layout of
+this release; the run record Release 1.0 gives the runs, and ``runs/signoff.csv`` holds the sign-off figures.
 
 .. list-table::
    :header-rows: 1

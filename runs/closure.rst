@@ -267,12 +267,11 @@ Run
 ---
 
 Run 7 was ``make signoff SIGNOFF_ARGS=--record`` on commit 81e0b87's layout (1,985 s). The sign-off command
-passed 30 checks (the record was written, not compared), with the goals check holding the die area to
-39,366 um2, the faults check planting the seven quick faults of the project's own checks and the rebuilt
-check finding the committed views equal to the built ones. The project's own checks passed: 148 floorplan
-targets, 99.60% of flops gated, 3.17% SLVT, idle and partial-load power ratios of 0.062, 0.381 and 0.345, all
-17 chains shifting and no unknown control output. The release runs on the same commit are in
-``runs/release.rst``.
+passed 30 checks (the record was written, not compared), with the goals check holding the die area to 39,366
+um2, the faults check planting the seven quick faults of the project's own checks and the rebuilt check finding
+the committed views equal to the built ones. The project's own checks passed: 148 floorplan targets, 99.60% of
+flops gated, 3.17% SLVT, idle and partial-load power ratios of 0.062, 0.381 and 0.345, all 17 chains shifting
+and no unknown control output. The release runs on the same commit are in run record Release 1.0.
 
 .. list-table:: Run 6 against run 7 (sign-off figures)
    :header-rows: 1

@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 81e0b87: the layout closed in ``runs/closure.rst``, its figures recorded by run 7, and
-the hand-off views under ``views/``. Two more runs were made on that commit. The release run took every check
-of the sign-off command, its release-only fault included, on the built layout of the working tree. Then a
-clean clone of the commit built the block from RTL as a new user would, following the README alone
-(``make signoff``), in a build folder of its own. Both passed, and the clone gave the recorded figures exactly.
+Release 1.0 is commit 81e0b87: the layout closed in the run record Closure of the first signed-off layout, its
+figures recorded by run 7, and the hand-off views under ``views/``. Two more runs were made on that commit. The
+release run took every check of the sign-off command, its release-only fault included, on the built layout of
+the working tree. Then a clean clone of the commit built the block from RTL as a new user would, following the
+README alone (``make signoff``), in a build folder of its own. Both passed, and the clone gave the recorded
+figures exactly.
 
 Runs
 ----

@@ -8,7 +8,7 @@ Cell count and lane count
 -------------------------
 
 Synthesis at SS with LVT cells and SLVT allowed gave 53,592 cells (11,447 flops, 228 clock gates) at
-``LANES = 4``. The RTL is built and verified at four lanes only, so the other counts are estimates from one
+``LANES = 4``. The RTL is built and tested at four lanes only, so the other counts are estimates from one
 lane synthesized alone (5,110 cells):
 
 .. list-table::
@@ -53,4 +53,4 @@ The power-ratio script ran the bench's idle, partial and workload runs on the sy
 tree, no parasitics). It gave idle 0.128, partial_half 0.429 and partial_alt 0.359 of the workload's
 standard-cell power, inside the limits of 0.15 and 0.45. A rough clock tree added to the same netlist raised
 them to 0.269, 0.533 and 0.473, because 193 clock gates and 556 flops hung on the free-running clock. That
-led to the unit and warp gates of the frozen RTL (``runs/first_full_pass.rst``).
+led to the unit and warp gates of the frozen RTL (run record First full sign-off pass).
