@@ -178,6 +178,42 @@ within each chain only, and left 2,162). With the links mostly inside one leaf, 
      - 6,149, 385
      - 7,001, 62
 
+The worst path of each class at FF in run 7 (``make hold-report``; ``shift`` gives the same paths, and its
+scan ports add a worst of +25.0 ps):
+
+.. code-block:: text
+
+   class                  slack   path
+   input port to flop     +25.0   fe_inst_op[46] -> u_scheduler.stage_op[46]/D (2 hold buffers)
+   flop to output port    +24.1   u_lsu_port.g_request[0].held[8] -> ls_req_data[8]
+   flop to macro input    +21.6   u_branch.bra_reconv[0] -> u_branch.u_stack.u_macro/wdata_in[0] (50 ps hold time)
+   scan shift             +12.4   u_branch.bra_pc[2] -> u_branch.bra_pc[7]/SI (one leaf, 0.2 ps skew)
+   synchronizer           +19.6   u_ring.g_error[5].u_error_sync.meta -> .q
+   other flop to flop     +15.7   g_lane[1].u_lane.u_int.s2_result[26] -> result[26]
+
+.. list-table:: Hold buffers by the class of the endpoints they feed
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Class
+     - Run 6
+     - Run 7
+   * - Scan shift links, scan ports
+     - 10,789
+     - 1,677
+   * - Other flop to flop
+     - 1,540
+     - 1,357
+   * - Macro inputs
+     - 1,341
+     - 680
+   * - Input ports
+     - 954
+     - 1,017
+   * - Synchronizers, and paths checked only in ``shift``
+     - 75
+     - 74
+
 The worst hold paths of run 7 are scan links inside one leaf, where 0.2 ps of skew remains and the repair
 margin sets the figure. Input ports still take 1,017 buffers (4.3 an endpoint), because their budget allows
 the data to change at the mean clock arrival while the capturing flops sit up to 23 ps later. The ECO's 672
