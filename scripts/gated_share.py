@@ -115,6 +115,8 @@ def main():
             print("  %6d  %s" % (count, group))
     verdict = "PASS" if share >= TARGET else "FAIL"
     print("gated_share: %s: %.2f%% of flops gated (target at least %.0f%%)" % (verdict, 100 * share, 100 * TARGET))
+    if verdict == "FAIL":
+        print("gated_share: the gated share misses its target")
     return 0 if verdict == "PASS" else 1
 
 

@@ -66,6 +66,8 @@ def main():
     verdict = "PASS" if share <= TARGET else "FAIL"
     print("vt_share: %s: %.2f%% of %d standard cells are SLVT (target at most %.0f%%)"
           % (verdict, 100 * share, total, 100 * TARGET))
+    if verdict == "FAIL":
+        print("vt_share: the SLVT share misses its target")
     return 0 if verdict == "PASS" else 1
 
 

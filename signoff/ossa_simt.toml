@@ -98,14 +98,14 @@ says = "FAIL: a control output was unknown"
 name = "clock_gates_bypassed"
 build = "python3 tests/faults/bypass_clock_gates.py build/flow/synth/ossa_simt.v"
 command = "python3 scripts/gated_share.py build/flow/synth/ossa_simt.v"
-says = "gated_share: FAIL:"
+says = "the gated share misses its target"
 needs = ["build/flow/synth/ossa_simt.v"]
 
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/faults/swap_to_slvt.py build/flow/place/placed.def"
 command = "python3 scripts/vt_share.py build/flow/place/placed.def"
-says = "vt_share: FAIL:"
+says = "the SLVT share misses its target"
 needs = ["build/flow/place/placed.def"]
 
 [[fault]]
