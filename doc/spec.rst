@@ -53,7 +53,7 @@ threads 4k to 4k+3, thread 4k+j in bits 32j+31 to 32j.
      - Lane result queue and load return path, merge under the active mask, read-merge-write of partial
        rows, scoreboard clear.
    * - ``lsu_port``
-     - Load table of eight entries, request register at the east edge, return queue.
+     - Load table of eight entries, request queue at the east edge (five rows, three in release 1.0), return queue.
    * - ``ring_node``
      - Ring shift register, configuration and status, counter snapshot, on ``ring_clk``.
    * - leaf wrappers
@@ -343,12 +343,19 @@ Two ports dispatch rows: the lanes port (lane operations) and the memory and bra
 Each port serves its collector units in issue order, at most one row a cycle. A lane row is dispatched only when the
 writeback has a queue entry for it, counting the rows in the four lane stages. A partial lane row is followed
 by one free cycle of the lanes port, so the writeback's read and merged write keep pace. The memory and branch
-port sends each row of a LD or ST to the request register, and each row of a BRA condition to the branch
-unit, which collects the taken mask. A LD or ST row needs one of three credits, one for each entry of the
-load-store port's request queue. A credit comes back in the cycle after its row leaves the queue, so it is
-used again five cycles after its row was dispatched. With ``ls_req_ready`` high the port therefore sends LD
-and ST rows three in five cycles (rows 0, 1, 2, 5, 6, 7, 10 and 11 of a full store), and a full LD or ST
-takes 12 cycles of the port.
+port sends each row of a LD or ST to the request queue, and each row of a BRA condition to the branch
+unit, which collects the taken mask. A LD or ST row needs a credit, one for each entry of the load-store
+port's request queue. A credit comes back in the cycle after its row leaves the queue, so it is used again
+five cycles after the port decided to send its row: a row decided in cycle D is read from the banks in
+D+1, sits in the port register in D+2 and is offered at ``ls_req_*`` from D+3, and when it is taken in D+3
+its credit returns in D+4 and serves the row decided in D+5. Release 1.1 has five credits, as many as the
+loop is long, so while ``ls_req_ready`` stays high and the operand rows are granted without conflict the port
+sends one LD or ST row a cycle, and a full LD or ST takes 8 cycles of the port, from its first request row to
+its last one 7 cycles later. Release 1.0 had three credits and sent LD and ST
+rows three in five cycles (rows 0, 1, 2, 5, 6, 7, 10 and 11 of a full store), so a full LD or ST took 12
+cycles. When ``ls_req_ready`` falls, the rows already dispatched fill the queue, and the port stops for want
+of credits once the five entries are spoken for. The rate also needs the operand rows: a ST whose address and
+data registers lie in one bank reads two rows from that bank for each request row.
 
 SYNC and EXIT read nothing. They go from the scheduler straight to the branch unit. The branch unit collects
 the condition rows of one BRA at a time, so the memory and branch port holds the first row of a BRA until the
@@ -356,8 +363,8 @@ branch unit has taken the previous one.
 
 Instructions and launches enter through staging registers, so an instruction reaches its buffer entry, and a
 launch its top-of-stack entry, one cycle after the transfer. Every clock-gate enable then comes from a flop.
-The request queue of the load-store port holds three rows, and the return path a staging register and two
-entries.
+The request queue of the load-store port holds five rows in release 1.1 (three in release 1.0), and the
+return path a staging register and two entries.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -408,7 +415,7 @@ Throughput
 ~~~~~~~~~~
 
 At four lanes a full warp instruction occupies the lanes port for eight cycles, and the memory and branch port
-for eight (BRA) or 12 (LD, ST) cycles. The lanes port carries the
+for eight cycles too (release 1.0: eight for BRA, 12 for LD and ST). The lanes port carries the
 lane operations (about 70% of the mix) and the memory and branch port the loads, stores and branch conditions,
 so the two overlap. The sustained mixed workload must average at most 10 cycles per warp instruction. The
 testbench measures ``cycles_per_instruction`` as the cycles from the first accepted instruction to the last
