@@ -20,9 +20,12 @@ from it, so every figure below is that of the views handed off.
 Views
 -----
 
-``make views`` builds the hand-off set under ``$(FLOW_BUILD)/views``. ``make views-check`` reads it back in
-the open timer and layout tool, and ``make views-commit`` copies the LEF, Liberty and SDC files to ``views/``
-in the repository.
+``make views`` builds the hand-off set under ``$(FLOW_BUILD)/views``. ``make shift-sdc`` adds
+``ossa_simt_shift_pins.sdc``, the shift constraints for a timer that reads the kit's clock gate as it is
+(section Scan). ``make views-check`` reads the set back in the open timer and layout tool, one session for each
+mode, and fails on any endpoint that a mode leaves unconstrained. ``make views-timing`` times each mode in the
+open timer at SS and FF with the views' SPEF and fails on a negative slack. ``make views-commit`` copies the
+LEF, Liberty and SDC files to ``views/`` in the repository.
 
 .. include:: integration_tables.rst
    :start-after: .. begin-views
@@ -49,7 +52,7 @@ final DEF as ``$(FLOW_BUILD)/final/floorplan.png``, and the Ossa-SIMT floorplan 
 The front-end pins are spread over the north edge on M5 and the load-store pins over the east edge on M4, in
 the order of their interfaces. The resets, ``ring_clk``, the ring and the scan ports are on the west edge on
 M4. ``clk`` stands alone in the middle of the south edge, where the block's clock tree is shortest. Every port
-has a buffer next to it, every input enters a flop and every output leaves one.
+has a buffer next to it.
 
 .. include:: integration_tables.rst
    :start-after: .. begin-pins
@@ -99,11 +102,11 @@ Port timing
 
 The block was closed against the budgets below, which count from the mean clock arrival at the block's
 registers. They hold in both modes. No path runs from an input to an output. The hand-off SDC files take the
-clock pin of an ungated register as the reference for these delays, since the open timer passes no clock edge
-through the clock gates while ``scan_en`` is high. For ``clk`` this is the first stage of the core reset
-synchronizer (``u_core_reset.meta``), clocked 3.3 ps before the mean arrival at SS and 1.4 ps before it at FF.
-For ``ring_clk`` it is the first stage of an error synchronizer (``u_ring.g_error[1].u_error_sync.meta``),
-1.9 ps before the mean at SS and 0.3 ps after it at FF.
+clock pin of an ungated register as the reference for these delays, so that they are timed even by a timer
+that passes no clock edge through the clock gates (section Scan). For ``clk`` this is the first stage of the
+core reset synchronizer (``u_core_reset.meta``), clocked 3.3 ps before the mean arrival at SS and 1.4 ps
+before it at FF. For ``ring_clk`` it is the first stage of an error synchronizer
+(``u_ring.g_error[1].u_error_sync.meta``), 1.9 ps before the mean at SS and 0.3 ps after it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +135,19 @@ output times count from the clock edge at the pin, so they hold the insertion de
 ``fe_launch_pc`` has no load inside the block, since the front end fetches from the launch PC itself, so it
 has no arc, but it must still be driven. The reset inputs are asynchronous and need no timing at chip level
 beyond the bound of one ``clk`` period from the pin to the first synchronizer stage, which the block meets
-inside. The scan ports are timed in ``shift`` only, against the budgets in ``ossa_simt_shift.sdc``, and no
-Liberty model covers that mode.
+inside. The scan ports are timed in ``shift`` only, against the budgets in the shift SDC files, and no Liberty
+model covers that mode.
+
+Most inputs enter a flop through buffers alone, but not all. The valids, readys and warp numbers in the first
+table below steer the scheduler, the branch unit and the load-store queue in the cycle in which they arrive,
+so they pass through logic before their first flop, and the models carry that logic as a longer setup time.
+``ls_req_ready``, for example, decides whether the request queue's hold registers keep their rows. Every
+output leaves a flop except ``scan_out``, as the second table shows. Both tables are traced in the final
+netlist with ``scan_en`` low by ``scripts/port_stages.py``, which ``make integration-tables`` runs.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-first-stage
+   :end-before: .. end-first-stage
 
 Resets
 ------
@@ -255,6 +269,25 @@ location after placement and cut again from whole clock leaves after the clock t
 paths inside one leaf. ``scan_en`` high shifts them and opens every clock gate, with both clocks at 10 ns.
 The kit's scan flop has only an inverted output, so each chain inverts at every flop, and whether its output
 comes out inverted depends on its length.
+
+In shift, ``ossa_simt_shift.sdc`` holds ``scan_en`` high at the port, as the sign-off timing does. The kit's
+clock gate times CLK to GCLK with three arcs: one for the falling edge under the condition
+``(ENA) + (!ENA * SE)``, one for the falling edge under ``(!ENA * !SE)``, and one without a condition, the
+only one with a rising edge. The open timer takes the arc without a condition as the default, and drops it
+once the condition of another arc between the same pins is constantly true. With ``SE`` at 1 the first
+condition is true whatever ``ENA`` is, so the gate passes falling edges only. The flops behind every gate
+then see no rising edge in that timer, which leaves their checks unconstrained. The sign-off timing reads a
+copy of the kit's Liberty without that condition.
+
+``ossa_simt_shift_pins.sdc`` holds ``scan_en`` high at the pins that it reaches (the SE pins of the scan flops
+and the ``scan_out`` gates) and leaves the clock gates' SE pins free, so the gates pass both edges, as they do
+when open. The gates' SE pins then take ``scan_en`` with the scan ports' budget, so that they are timed too.
+Read with the kit's own Liberty, this file gives every shift endpoint the slack that ``ossa_simt_shift.sdc``
+gives it with the sign-off's copy, at SS and FF, and adds only the checks at the gates' SE pins. A chip that
+times the block in shift with the kit's own Liberty must use this file, and must not hold its scan enable at
+the block's ``scan_en`` pin by case analysis, since that constant reaches the gates again. A chip whose shift
+mode holds the enable at a port must give its timer a copy of the kit's sequential Liberty without
+``when : "(ENA) + (!ENA * SE)"`` on the clock gate's falling-edge arc, as the sign-off timing does.
 
 .. include:: integration_tables.rst
    :start-after: .. begin-scan

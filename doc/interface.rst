@@ -13,8 +13,12 @@ Conventions
 Every interface except the ring is valid/ready on the rising edge of ``clk``. A transfer takes place at a
 rising edge where valid and ready are both high. A valid, once raised, stays high with its payload unchanged
 until the transfer (the source may not withdraw it). A ready may rise and fall at any time. Every output of the
-block leaves a flop and every input enters one, so there is no combinational path from an input port to an
-output port, and the readys of the block do not depend on the valids in the same cycle.
+block leaves a flop, except ``scan_out``, which is the last flop of its scan chain gated by ``scan_en`` and is
+low while ``scan_en`` is low. There is no combinational path from an input port to an output port, so the
+readys of the block do not depend on the valids in the same cycle. Most inputs enter a flop through buffers
+alone, but some handshake inputs (``ls_req_ready`` and ``fe_done_ready`` among them) pass through logic inside
+the block before their first flop and so need more setup time at the pin. The Ossa-SIMT integration notes list
+them with their setup times (section Port timing).
 
 ``fe_inst_ready`` and ``fe_launch_ready`` have one bit per warp. A transfer on these two interfaces takes place
 when the valid and the ready bit of the warp named by the payload are both high. The source may present any
@@ -228,7 +232,7 @@ warp's instructions from the start PC. A launch naming a running or a disabled w
 that warp's ready bit is low.
 
 A warp completes when all its threads have executed EXIT and all its work has landed: no collector unit, lane
-or request register holds its work, its last register write is done, and all its load returns are written.
+or request queue holds its work, its last register write is done, and all its load returns are written.
 The block then offers ``fe_done`` for the warp. The warp becomes idle at the transfer of ``fe_done``, and its
 ``fe_launch_ready`` bit can rise from the second cycle after that transfer. Every accepted launch ends in
 exactly one ``fe_done``, except for a warp that stopped on a stack overflow (see below), which never completes.
@@ -262,6 +266,13 @@ instructions, over all warps, so a warp's loads and stores reach the load-store 
 load-store unit must perform accesses to one address in the order of their requests: a load after a store to
 the same address returns the stored word.
 
+In release 1.1 the rows of one LD or ST leave on consecutive cycles while ``ls_req_ready`` stays high, so a
+full LD or ST (eight rows) offers its last row 7 cycles after its first. The operand reads can still space
+them out, for instance a ST whose address and data registers share a bank. Release 1.0 offered rows three in
+five cycles, and a full LD or ST took 11 cycles from its first row to its last. When ``ls_req_ready`` is low,
+``ls_req_valid`` and the row stay as they are, and the block holds up to five rows (three in release 1.0),
+the offered one included, until the load-store unit takes them.
+
 A load carries a tag, which is the index of its load-table entry. All rows of one load carry the same tag. A tag
 is not reused until every returned row of its load has been written to the register file. For each request
 row of a load, the load-store unit returns exactly one row with the same tag and row number, after any latency
@@ -280,7 +291,7 @@ releases two or three cycles after it rises.
 
 Core reset (``rst_n``), with the ring running
   Every warp becomes idle, and the scoreboard, instruction buffers, collector units, lanes, writeback queues,
-  load table, request register, redirect and completion queues, the two counters and the error bits are
+  load table, request queue, redirect and completion queues, the two counters and the error bits are
   cleared. The contents of the register file and the stack memory are not cleared. While the core is in
   reset, every valid and every ready output of the core interfaces is low, so no port accepts a transfer, and a
   valid offered by the block before the reset is withdrawn. The ring configuration is kept, and the ring keeps

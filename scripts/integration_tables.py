@@ -15,6 +15,7 @@ from pathlib import Path
 import floorplan_picture
 import liberty
 import netlist
+import port_stages
 import project
 import scan_shift
 
@@ -22,7 +23,7 @@ ROOT = project.ROOT
 OUTPUT = ROOT / "doc" / "integration_tables.rst"
 VIEW_FILES = ["ossa_simt.gds", "ossa_simt.lef", "ossa_simt_ss.lib", "ossa_simt_ff.lib", "ossa_simt.v",
               "ossa_simt_ss.spef", "ossa_simt_tt.spef", "ossa_simt_ff.spef",
-              "ossa_simt_func.sdc", "ossa_simt_shift.sdc"]
+              "ossa_simt_func.sdc", "ossa_simt_shift.sdc", "ossa_simt_shift_pins.sdc"]
 CLOCKS = ("clk", "ring_clk")
 CORNERS = ("ss", "tt", "ff")
 MODEL_CORNERS = ("ss", "ff")
@@ -389,14 +390,15 @@ def views_section(build, abstract, models, design, path_of):
         rows.append(["``ossa_simt_%s.spef``" % corner, size_text(path),
                      "%s nets, %s pF of wire in all." % (number(nets), number(total * float(unit[0]) * scale, 1))])
 
-    for mode in ("func", "shift"):
-        path = path_of("ossa_simt_%s.sdc" % mode)
+    for name, mode, note in (("func", "func", ""), ("shift", "shift", ", ``scan_en`` held at the port"),
+                             ("shift_pins", "shift", ", ``scan_en`` held at its loads but not at the clock gates")):
+        path = path_of("ossa_simt_%s.sdc" % name)
         clocks = re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", path.read_text())
         if not clocks:
             raise InputError("%s defines no clock" % shown(path))
-        rows.append(["``ossa_simt_%s.sdc``" % mode, size_text(path),
-                     "Mode ``%s``: %s." % (mode, ", ".join("``%s`` at %s ps" % (name, number(float(period)))
-                                                            for name, period in clocks))])
+        rows.append(["``ossa_simt_%s.sdc``" % name, size_text(path),
+                     "Mode ``%s``%s: %s." % (mode, note, ", ".join("``%s`` at %s ps" % (clock, number(float(period)))
+                                                                    for clock, period in clocks))])
 
     # every view must carry the same pins
     port_bits = set()
@@ -909,7 +911,7 @@ def main():
     def_path = Path(options.def_file) if options.def_file else build / "final" / "final.def"
     try:
         for name in VIEW_FILES:
-            need(views / name, "make views")
+            need(views / name, "make shift-sdc" if name == "ossa_simt_shift_pins.sdc" else "make views")
         need(clock_path, "make clock-report")
         need(def_path, "make final")
         need(power_path, "make power")
@@ -941,12 +943,15 @@ def main():
             ("keep-out", keepout_lines),
             ("clocks", clock_lines),
             ("port-timing", timing_section(models, options.transition, port_loads(limits))),
+            ("first-stage", port_stages.tables(path_of("ossa_simt.v"), path_of("ossa_simt_ss.lib"),
+                                               path_of("ossa_simt_func.sdc"), library)),
             ("power", power_section(power, power_path, report)),
             ("drop", drop_section(signoff, report, config)),
             ("scan", scan_section(design, tracer, library, path_of("ossa_simt.v"))),
             ("estimates", estimate_section(models, wires, power, report, limits, config, options.platform)),
         ]
-    except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError, netlist.NetlistError) as error:
+    except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError, netlist.NetlistError,
+            port_stages.StageError) as error:
         print("integration_tables: FAIL: %s" % error)
         return 1
 

@@ -79,11 +79,12 @@ if {$layout} {
   require "LEF supplies" {[lsort $lef_supplies] eq {VDD VSS}} {supply pins are [lsort $lef_supplies], not VDD VSS}
 }
 
-# kit and macro timing views, at the setup corner
+# kit and macro timing views, at the setup corner unless a corner is given for timing
+set timing_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 step "kit Liberty" 0 {
   foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] end]
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_[string toupper $timing_corner]_nldm_*.lib*]] end]
     }
   }
   foreach macro $::env(MACRO_CELLS) { read_liberty $lib_dir/$macro.lib }
@@ -164,8 +165,10 @@ if {$layout} {
 }
 
 # constraints of one mode; each mode takes a session of its own, as the timer keeps one set of constraints
+# SDC_<mode> names another file for a mode (the shift constraints with scan_en held at its loads).
 set mode $::env(MODE)
-set sdc $folder/${top}_$mode.sdc
+set sdc [expr {[info exists ::env(SDC_$mode)] ? $::env(SDC_$mode) : "$folder/${top}_$mode.sdc"}]
+puts "readback: SDC $mode: reading [file tail $sdc]"
 step "SDC $mode" 1 {
   read_sdc $sdc
 }
@@ -189,11 +192,32 @@ step "SDC $mode setup" 1 {
   check_setup -no_clock -loops -generated_clocks
 }
 
-# With scan_en held high the timer disables the kit clock gate's plain CLK to GCLK arc, so the flops behind a
-# gate see no rising clock in the shift mode whatever the constraints say. Its unconstrained endpoints are
-# counted but not judged.
-step "SDC $mode endpoints" [expr {$mode ne "shift"}] {
-  check_setup -unconstrained_endpoints
+# Every endpoint must be timed in every mode. A constant 1 on a clock gate's SE pin leaves the flops behind
+# the gate unclocked in this timer, so shift constraints that hold scan_en at the port fail here.
+sta::redirect_string_begin
+set failed [catch { check_setup -verbose -unconstrained_endpoints } message]
+set text [sta::redirect_string_end]
+if {$failed} {
+  fail "SDC $mode endpoints: $message"
+} else {
+  set count 0
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count] && [string match *nconstrained* $text]} {
+    fail "SDC $mode endpoints: no count in [string trim $text]"
+  }
+  set examples [lrange [regexp -all -inline -line {^\s+\S+$} $text] 0 3]
+  puts "readback: SDC $mode endpoints: $count unconstrained"
+  require "SDC $mode endpoints" {$count == 0} {$count unconstrained endpoints, such as [join [lmap name $examples { string trim $name }] {, }]}
+}
+
+# worst slack with the parasitics of the corner, when one is given
+if {[info exists ::env(CORNER)]} {
+  step "SPEF $timing_corner" 1 {
+    read_spef $folder/${top}_$timing_corner.spef
+  }
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "readback: SDC %s at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $timing_corner $setup $hold]
+  require "SDC $mode slack at $timing_corner" {$setup >= 0 && $hold >= 0} {setup [format %.1f $setup] ps, hold [format %.1f $hold] ps}
 }
 
 if {$problems} {
