@@ -1,0 +1,62 @@
+# Last violations of the functional ECO on extracted wires: a repair round on the routed layout, with every
+# cell of release 1.0's layout held where it is and as it is
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/save.tcl
+source $flow_dir/eco_procs.tcl
+load_design $::env(START_DB)
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+scan_time_inputs
+scan_keep_enable_tree
+
+# released cells, locked and untouchable for the round; fill comes out and goes back in the finish stage
+remove_fillers
+set released [def_components $::env(RELEASED_DEF)]
+set status {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $released $name]} continue
+  dict set status $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+
+extract before
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: extracted, worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
+
+# Hold first with the delay cells, as in the ECO stage, then setup without them.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set instances [llength [$block getInsts]]
+  set shapes [net_shapes]
+  global_route -start_incremental
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
+  repair_timing -setup
+  detailed_placement
+  puts "eco: repair added [expr {[llength [$block getInsts]] - $instances}] cells"
+  route_changed $shapes "last violations"
+  extract after
+} else {
+  report_stage after
+}
+
+foreach inst $held { $inst setDoNotTouch 0 }
+dict for {name value} $status { [$block findInst $name] setPlacementStatus $value }
+global_connect
+check_placement -verbose
+check_supplies
+save_stage fix
