@@ -4,7 +4,7 @@
 CI_BUILD ?= build/ci
 SIGNOFF_CONFIG := signoff/ossa_simt.toml
 
-CI_STEPS := model lane function place equiv early floorplan gating vt
+CI_STEPS := model lane function eco1-function place equiv early floorplan gating vt
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -36,6 +36,11 @@ ci-lane:
 # the sign-off command's function checks on the RTL and the bench
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
+
+# the same on release 1.1's patched RTL and bench
+ci-eco1-function:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/ossa_simt_eco1.toml --only lock,design,bench --out $(CI_BUILD)/signoff_eco1_function
 
 # synthesis, floorplan, scan and placement, which stop on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies

@@ -8,7 +8,8 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CONFIG = ROOT / "signoff" / "ossa_simt.toml"
+# SIGNOFF_CONFIG names another configuration, such as an ECO's
+CONFIG = ROOT / os.environ.get("SIGNOFF_CONFIG", "signoff/ossa_simt.toml")
 
 
 @dataclass
