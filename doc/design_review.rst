@@ -6,6 +6,11 @@ through it. A second reading of the plan added cases S1 to S5. Every finding bel
 specification. The last column names the bench run (``+test=NAME``), RTL assertion or flow check that covers
 it. The RTL assertions fire in every run of the bench.
 
+The change of release 1.1 (a five-entry request queue with five credits, so that the memory port sends a LD
+or ST row every cycle) was reviewed the same way, from the requirements, the plan and the change, with cases
+at the queue's limits, under back-pressure and with a core reset in mid-burst. Its findings are E1 to E5.
+Release 1.1's bench runs are those of its patched bench (``hazards_rate`` holds the request-rate part).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -119,3 +124,33 @@ it. The RTL assertions fire in every run of the bench.
      - The load-store unit discards this block's outstanding requests and returns before ``rst_n`` rises
        (interface document, section Resets).
      - ``core_reset`` (reset with loads outstanding)
+   * - E1
+     - ``ls_req_ready`` reaches 1,356 flops instead of 814, and the synthesis estimate of its path into
+       entry 3 is 57 ps short of the period, on a path that routed with 115 ps to spare in release 1.0.
+     - minor
+     - None in the RTL, which keeps the smallest change. The ECO buffers the new loads; a ring of four
+       entries behind a fixed head would cut the fanout to about 280 flops and stays for a later release.
+     - ``slack`` of the sign-off command on release 1.1's layout; worst paths in the ECO record
+   * - E2
+     - No run printed the figure that release 1.1 is judged on, and a change that leaves entries 3 and 4 out
+       of the per-warp busy check passed every run: a warp completed with a request row still in entry 3.
+     - serious
+     - The patched bench's request-rate part prints ``ls_cycles_per_row`` and checks every row, and holds a
+       warp's last row in entry 3 behind ``ls_req_ready`` low while its EXIT waits to complete.
+     - ``hazards_rate``
+   * - E3
+     - The specification's Throughput section still gave 12 port cycles for a full LD or ST.
+     - minor
+     - Eight cycles in release 1.1, with release 1.0's figure beside it.
+     - document
+   * - E4
+     - The rate rule gave no condition that a bench can test, and "five cycles after dispatch" read as four.
+     - minor
+     - The specification gives the loop cycle by cycle (decided at D, offered at D+3, credit back at D+4,
+       reused at D+5) and the condition: ``ls_req_ready`` high and the operand rows granted without conflict.
+     - ``hazards_rate`` (rate check with registers in separate banks)
+   * - E5
+     - The interface and the specification still named a request register where release 1.1 has a queue.
+     - minor
+     - Both say request queue, with its five rows (three in release 1.0).
+     - document
