@@ -20,7 +20,7 @@
  
  The ring master works on ``ring_clk``. It changes ``ring_in``, ``ring_shift``, ``ring_capture`` and
  ``ring_update`` 1 ns after a rising edge and reads ``ring_out`` at the falling edge. An input set after edge k
-@@ -93,6 +93,62 @@
+@@ -93,6 +93,111 @@
  the first row of the one before. The run fails if a row comes from another warp, if a listed gap differs by
  a cycle, or if a listed instruction never arrives.
  
@@ -80,10 +80,59 @@
 +that wait on the ready. A fault of the rate is reported only after the figure below is printed, so a slow
 +port still shows its rate: release 1.0's port, with three credits, gives 1.571 and fails.
 +
++Held-row part
++-------------
++
++The ``hazards_rate`` run ends with a second part of the bench's own, on the rule that a warp completes only
++once no request queue holds its work (Ossa-SIMT interface, section Warp launch and completion). It takes the
++program words from PC 3904 on and the words of warps 0 to 2 at byte address 0x7000 plus 4 x (32 x warp +
++thread), and the run fails if the case uses any of them. Three warps are launched at PC 3904. Each one sets
++up its thread's address, stores the pattern 0x0C3A plus its global thread number there and exits.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 20 30 50
++
++   * - Warp
++     - Mask
++     - Rows of its store
++   * - 0
++     - 0x00000FFF
++     - 0, 1 and 2
++   * - 1
++     - 0x0000000F
++     - 0
++   * - 2
++     - 0x0000000F
++     - 0
++
++``ls_req_ready`` is low from the start of the part. The three warps set up their addresses together, and
++then the stores are let through one warp at a time, each 20 cycles after the one before has been delivered
++and each with its EXIT behind it. The five rows fill the request queue in the order of the table, so the
++rows of warps 1 and 2 are the fourth and fifth that it holds (Ossa-SIMT specification, section Operand
++collection). The ready stays low for 100 cycles after the last EXIT is delivered and then rises for good.
++
++The bench checks the following.
++
++* ``fe_done_valid`` is never high for one of the three warps while a row of its delivered store has not
++  transferred. The part has no branch, so each store counts as the rows of its launch mask.
++* Before each of the three completions, the warp's EXIT had been delivered, one of its rows was still in the
++  block and the ready was low for at least 64 cycles. A completion that does not wait for the rows would
++  rise within a few cycles of the EXIT (Ossa-SIMT specification, section Pipeline), so this shows that the
++  rule was put to the test. The run prints these cycles for each warp.
++* The rows leave in the order of the table, warp 1's 3 cycles after warp 0's first row and warp 2's in the
++  next cycle. All five rows were therefore held in the queue, and none waited behind it for a credit.
++* The three launches are marked as ending on a request row, so each completion is also checked against its
++  last row's transfer. The final memory holds the stores.
++
++A mutant that leaves the fourth and fifth queue entries out of the work that keeps a warp from completing
++passes the rest of the bench and fails this part at the completion of warp 1. Mutants that leave out only
++one of the two entries fail it too.
++
  Runs
  ----
  
-@@ -136,11 +192,12 @@
+@@ -136,11 +241,12 @@
       - Gathers completions and redirects.
     * - ``banks``
       - The common flow with the cycle bound of status word 3.
@@ -96,12 +145,12 @@
 +     - Reads the ``hazards`` case. Holds ``ls_req_ready`` low for 100 cycles when the first store row
 +       appears, and again when the first load row after that hold appears, each time followed by 40 cycles
 +       at half rate. The run fails if either hold did not happen. It then runs the case's directed part (age
-+       order and the lanes-port rule of a warp, described in the Test cases document) and the request-rate
-+       part, and prints the row rate.
++       order and the lanes-port rule of a warp, described in the Test cases document), the request-rate
++       part, whose row rate it prints, and the held-row part.
     * - ``launch``
       - Writes the enables with warp 5 cleared. The first warp 5 launch of the file is offered first and must
         wait 200 cycles with ``fe_launch_ready[5]`` low. Warp 5 is then enabled through the ring, its launch
-@@ -211,7 +268,10 @@
+@@ -211,7 +317,10 @@
  the steady window ``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns``. The window starts 100 cycles
  after every warp of the case is running and ends at the first completion of a warp that has no further
  launch. The idle run prints ``idle_from_ns`` and ``idle_to_ns`` around its 2,000 idle cycles, and the two
@@ -113,20 +162,21 @@
  
  Limits
  ------
-@@ -226,19 +286,20 @@
+@@ -226,19 +335,21 @@
  cycle, in the idle case, whose second launch is laid out so that no two accesses meet on a bank, and in the
  directed part of the hazards case. That part checks the age order among ready warps through the order of
  their stores at the east edge, the lanes-port rule of a warp through the 19 cycles between two stores around
 -an independent lane instruction, and the delay from a warp's last request row to its completion.
 +an independent lane instruction, and the delay from a warp's last request row to its completion. The
-+request-rate part checks the row rate of the memory and branch port.
++request-rate part checks the row rate of the memory and branch port, and the held-row part that a completion
++waits for rows held anywhere in the request queue.
  
  These remain unchecked:
  
  * The completion's delay after the write of the last load row, or after the EXIT when that comes last.
    Neither event shows at the ports, and a returned row waits for its bank behind lane writes, so the bound
 -  is checked only for the seven launches of the hazards case that end on a request row.
-+  is checked only for the eight launches of the ``hazards_rate`` run that end on a request row.
++  is checked only for the eleven launches of the ``hazards_rate`` run that end on a request row.
  * The age order where a head moves up from the second buffer entry as the one ahead issues, and for heads
    other than stores. The directed part has store heads that reach empty buffers.
 -* The row rate of the memory and branch port. The request path toward the east edge runs on three credits
@@ -140,7 +190,7 @@
  
  Mutants
  -------
-@@ -252,3 +313,40 @@
+@@ -252,3 +363,40 @@
  cycles where they keep their values. No output changes, and every run gives the same cycles and counters
  with it as without it, so no test can reach it. The sign-off command's proof did not finish on it, so it is
  counted as a survivor rather than set aside.
@@ -283,7 +333,7 @@
  
 --- a/tb/ossa_simt_tb.sv
 +++ b/tb/ossa_simt_tb.sv
-@@ -14,6 +14,31 @@
+@@ -14,6 +14,39 @@
    localparam int DIRECTED_QUIET = 100;
    localparam logic [7:0] STEP_REQUEST = 8'h10;
  
@@ -310,12 +360,20 @@
 +  localparam int HOLD_ROW = 2;
 +  localparam int HOLD_CYCLES = 8;
 +
++  // held-row part
++  localparam logic [7:0]  STEP_HOLD = 8'h05;
++  localparam logic [15:0] HELD_PC = 16'd3904;
++  localparam logic [15:0] HELD_PATTERN = 16'h0C3A;
++  localparam logic [15:0] HELD_REGION = 16'h7000;
++  localparam int HELD_WAIT = 100;
++  localparam int HELD_EXPOSURE = 64;
++
 +  typedef enum logic [1:0] {READY_ANY, READY_HIGH, READY_HOLD, READY_TOGGLE} ready_pattern_t;
 +
    // clocks, resets, ring, scan
    logic         clk;
    logic         rst_n;
-@@ -76,6 +101,7 @@
+@@ -76,6 +109,7 @@
    logic         random_order;
    logic         gather;
    logic         hazard_holds;
@@ -323,7 +381,7 @@
    logic         directed_go;
  
    // run state
-@@ -132,6 +158,29 @@
+@@ -132,6 +166,39 @@
    int           request_rows;
    logic [31:0]  entry_first_cycle;
  
@@ -350,10 +408,20 @@
 +  int             toggles_seen = 0;
 +  string          rate_fault = "";
 +
++  // the held-row part's warps: rows each of their LD and ST sends, rows delivered and not yet taken, and
++  // the cycles with the EXIT delivered, such a row in the block and the ready low
++  logic           held_warp [0:7];
++  int             held_rows [0:7];
++  int             held_owed [0:7];
++  logic           held_exit [0:7];
++  int             held_waits [0:7];
++  int             held_done = 0;
++  string          held_summary = "";
++
    ossa_simt dut (
      .clk               (clk),
      .rst_n             (rst_n),
-@@ -233,6 +282,7 @@
+@@ -233,6 +300,7 @@
      .stall_percent (request_stall),
      .hazard_holds  (hazard_holds),
      .request_hold  (request_hold),
@@ -361,7 +429,7 @@
      .ls_req_valid  (ls_req_valid),
      .ls_req_ready  (ls_req_ready),
      .ls_req_store  (ls_req_store),
-@@ -395,6 +445,111 @@
+@@ -395,6 +463,168 @@
      end
    end
  
@@ -470,10 +538,67 @@
 +    end
 +  end
 +
++  // Held-row part. A warp completes only once no request queue holds its work (Ossa-SIMT interface, section
++  // Warp launch and completion), so no fe_done may be offered for a warp while a row of a LD or ST delivered
++  // to it has not been taken. The part has no branch, so each LD or ST sends the rows of the launch mask.
++  always @(posedge clk) begin
++    int rows;
++
++    if (!rst_n) begin
++      for (int w = 0; w < 8; w++) begin
++        held_warp[w] = 1'b0;
++        held_owed[w] = 0;
++      end
++    end else begin
++      if (fe_done_valid && held_warp[fe_done_warp] && held_owed[fe_done_warp] != 0)
++        fail($sformatf("held-row part: completion of warp %0d offered with %0d of its request rows not yet taken",
++                       fe_done_warp, held_owed[fe_done_warp]));
++
++      // The completion must have been kept back long enough for one that does not wait to show.
++      if (fe_done_valid && fe_done_ready && held_warp[fe_done_warp]) begin
++        if (held_waits[fe_done_warp] < HELD_EXPOSURE)
++          fail($sformatf("held-row part: warp %0d had its EXIT delivered and a row held for %0d cycles, expected %0d",
++                         fe_done_warp, held_waits[fe_done_warp], HELD_EXPOSURE));
++        held_summary = {held_summary, $sformatf(", warp %0d %0d", fe_done_warp, held_waits[fe_done_warp])};
++        held_warp[fe_done_warp] = 1'b0;
++        held_done++;
++      end
++
++      if (fe_launch_valid && fe_launch_ready[fe_launch_warp]) begin
++        rows = 0;
++        for (int r = 0; r < 8; r++)
++          rows += int'(fe_launch_mask[4*r +: 4] != 4'h0);
++        held_warp[fe_launch_warp] = rate_part && fe_launch_pc == HELD_PC;
++        held_rows[fe_launch_warp] = rows;
++        held_owed[fe_launch_warp] = 0;
++        held_exit[fe_launch_warp] = 1'b0;
++        held_waits[fe_launch_warp] = 0;
++      end
++
++      if (fe_inst_valid && fe_inst_ready[fe_inst_warp] && held_warp[fe_inst_warp]) begin
++        if (fe_inst_op[63:58] == OP_LD || fe_inst_op[63:58] == OP_ST)
++          held_owed[fe_inst_warp] += held_rows[fe_inst_warp];
++        if (fe_inst_op[63:58] == OP_EXIT)
++          held_exit[fe_inst_warp] = 1'b1;
++      end
++
++      if (ls_req_valid && ls_req_ready && held_warp[ls_req_warp]) begin
++        if (held_owed[ls_req_warp] == 0)
++          fail($sformatf("held-row part: row %0d of warp %0d taken, but no row of the warp was due", ls_req_row,
++                         ls_req_warp));
++        held_owed[ls_req_warp]--;
++      end
++
++      for (int w = 0; w < 8; w++)
++        if (held_warp[w] && held_exit[w] && held_owed[w] != 0 && !ls_req_ready)
++          held_waits[w]++;
++    end
++  end
++
    // Wait at clk edges until the block is in mid-traffic: some instructions delivered and a load
    // outstanding. The case finishing first means the event could not be made.
    task automatic wait_mid_traffic(input string event_name);
-@@ -438,6 +593,125 @@
+@@ -438,6 +668,203 @@
      read_conflicts = conflicts;
    endtask
  
@@ -596,10 +721,88 @@
 +    status_words[1] = status_words[1] + 1;
 +  endtask
 +
++  // The held-row part follows the request-rate part. With ls_req_ready low, warp 0 (12 threads) stores three
++  // rows, and then warps 1 and 2 (4 threads each) one row each, so the five rows fill the request queue and
++  // the rows of warps 1 and 2 are its last two. Each store is followed by its warp's EXIT, and the ready
++  // stays low for HELD_WAIT cycles after the last EXIT is delivered.
++  task automatic add_held_part();
++    logic [63:0] words [0:5];
++    logic [2:0]  warp [0:2];
++    logic [31:0] mask [0:2];
++    logic [31:0] thread;
++    logic [15:0] pc;
++    int          launch_number;
++
++    warp[0] = 3'd0;
++    warp[1] = 3'd1;
++    warp[2] = 3'd2;
++    mask[0] = 32'h0000_0FFF;
++    mask[1] = 32'h0000_000F;
++    mask[2] = 32'h0000_000F;
++
++    // r1 global thread number, r3 its word in the region; the store's data is the pattern plus r1
++    pc = HELD_PC;
++    words[0] = instruction(OP_AND, pc, 5'd1, 5'd1, 5'd0, 2'd1, 16'd0);
++    words[1] = instruction(OP_IADD, pc + 1, 5'd1, 5'd1, 5'd0, 2'd3, 16'd0);
++    words[2] = instruction(OP_SHL, pc + 2, 5'd2, 5'd1, 5'd0, 2'd1, 16'd2);
++    words[3] = instruction(OP_IADD, pc + 3, 5'd3, 5'd2, 5'd0, 2'd1, HELD_REGION);
++    words[4] = instruction(OP_ST, pc + 4, 5'd0, 5'd3, 5'd0, 2'd3, HELD_PATTERN);
++    words[5] = instruction(OP_EXIT, pc + 5, 5'd0, 5'd0, 5'd0, 2'd0, 16'd0);
++    for (int i = 0; i < 6; i++)
++      front_end.add_program_word(pc + 16'(i), words[i]);
++
++    // After the ready rises the five held rows leave on consecutive cycles, which shows that all five
++    // were in the queue.
++    if (expected_count + 3 > 64)
++      fail("no room for the held-row part's memory instructions");
++    for (int i = 0; i < 3; i++) begin
++      expected_warp[expected_count] = warp[i];
++      expected_rows[expected_count] = i == 0 ? 3 : 1;
++      expected_gap[expected_count] = i == 0 ? 0 : i == 1 ? 3 : 1;
++      expected_checked[expected_count] = 1'b0;
++      expected_store[expected_count] = 1'b1;
++      expected_sum[expected_count] = 1'b0;
++      expected_mask[expected_count] = 4'hF;
++      expected_base[expected_count] = 32'(HELD_REGION);
++      expected_ready[expected_count] = READY_ANY;
++      expected_count++;
++    end
++
++    for (int i = 0; i < 3; i++)
++      for (int t = 0; t < 32; t++)
++        if (mask[i][t]) begin
++          thread = 32 * 32'(warp[i]) + 32'(t);
++          load_store.expect_word(32'(HELD_REGION) + 4 * thread, 32'(HELD_PATTERN) + thread);
++        end
++
++    // Every warp sets up its address first, and the stores then go one warp at a time, so that their
++    // rows reach the queue in the order 0, 1, 2.
++    launch_number = launch_count;
++    for (int i = 0; i < 3; i++)
++      front_end.add_launch({13'd0, warp[i], HELD_PC, mask[i]});
++    front_end.add_step({STEP_HOLD, 55'd0, 1'b1});
++    for (int i = 0; i < 3; i++)
++      front_end.add_step({STEP_LAUNCH, 5'd0, warp[i], 48'd0});
++    for (int i = 0; i < 3; i++)
++      front_end.add_step({STEP_SEND, 5'd0, warp[i], 32'd0, HELD_PC + 16'd4});
++    front_end.add_step({STEP_ARRIVE, 56'd0});
++    front_end.add_step({STEP_WAIT, 24'd0, 32'd60});
++    for (int i = 0; i < 3; i++) begin
++      front_end.add_step({STEP_SEND, 5'd0, warp[i], 32'd0, HELD_PC + 16'd6});
++      front_end.add_step({STEP_ARRIVE, 56'd0});
++      front_end.add_step({STEP_WAIT, 24'd0, i == 2 ? 32'(HELD_WAIT) : 32'd20});
++    end
++    front_end.add_step({STEP_HOLD, 56'd0});
++    front_end.add_step({STEP_DRAIN, 56'd0});
++    for (int i = 0; i < 3; i++)
++      front_end.add_step({STEP_MARK, 48'd0, 8'(launch_number + i)});
++    status_words[1] = status_words[1] + 3;
++  endtask
++
    task automatic check_initial_status(input logic [79:0] status, input logic [7:0] written);
      if (status[7:0] != written)
        fail($sformatf("warp_enable reads back 0x%02x after writing 0x%02x", status[7:0], written));
-@@ -479,6 +753,7 @@
+@@ -479,6 +906,7 @@
      random_order = 1'b0;
      gather = 1'b0;
      hazard_holds = 1'b0;
@@ -607,7 +810,7 @@
      directed_go = 1'b0;
      request_entry = 0;
      request_rows = 0;
-@@ -490,7 +765,7 @@
+@@ -490,7 +918,7 @@
        test_name = "";
      if (!$value$plusargs("cases=%s", case_folder))
        case_folder = "tests/cases";
@@ -616,7 +819,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.25;
      if (!$value$plusargs("seed=%d", seed))
-@@ -508,7 +783,10 @@
+@@ -508,7 +936,10 @@
          delivery_gaps = 10;
          random_order = 1'b1;
        end
@@ -628,7 +831,7 @@
        "arith", "divergence": gather = 1'b1;
        "idle", "partial_half", "partial_alt", "core_reset", "ring_reset", "banks", "launch": ;
        default: fail({"unknown test '", test_name, "' (give +test=NAME)"});
-@@ -547,6 +825,12 @@
+@@ -547,6 +978,12 @@
            expected_warp[expected_count] = script_words[i][50:48];
            expected_rows[expected_count] = int'(script_words[i][35:32]);
            expected_gap[expected_count] = int'(script_words[i][31:0]);
@@ -641,16 +844,18 @@
            if (expected_rows[expected_count] < 1 || expected_rows[expected_count] > 8)
              fail($sformatf("directed.hex word %0d expects %0d rows", i, expected_rows[expected_count]));
            expected_count++;
-@@ -567,6 +851,8 @@
+@@ -567,6 +1004,10 @@
  
      // Both resets at the start; the core leaves reset after the ring has cleared its configuration.
      ring.power_on_reset();
-+    if (rate_part)
++    if (rate_part) begin
 +      add_rate_part();
++      add_held_part();
++    end
      repeat (8) @(posedge clk);
      #(period_ns * 0.3);
      rst_n = 1'b1;
-@@ -688,7 +974,7 @@
+@@ -688,7 +1129,7 @@
      end
  
      // The directed part starts on a quiet block, once nothing has been offered for a while.
@@ -659,7 +864,7 @@
        quiet_cycles = 0;
        for (int i = 0; i < SETTLE_LIMIT && quiet_cycles < DIRECTED_QUIET; i++) begin
          @(posedge clk);
-@@ -713,6 +999,15 @@
+@@ -713,6 +1154,19 @@
                         request_entry, expected_count));
        $display("directed part done at cycle %0d: %0d memory instructions in the expected order", cycle,
                 expected_count);
@@ -671,6 +876,10 @@
 +        $display("FIGURE ls_cycles_per_row %0.3f", rate_sum / real'(rate_count));
 +        if (rate_fault != "")
 +          fail(rate_fault);
++        if (held_done != 3)
++          fail($sformatf("held-row part: %0d of its 3 completions checked", held_done));
++        $display("held-row part: cycles with the EXIT delivered and a request row held: %s",
++                 held_summary.substr(2, held_summary.len() - 1));
 +      end
      end
      finishing = 1'b1;
