@@ -9,6 +9,11 @@ source $flow_dir/eco_procs.tcl
 load_design $::env(START_DB)
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)
+
+# rounds and margins of the repair on extracted wires
+set fix_rounds 3
+set fix_hold_margin 3
+set fix_setup_margin 10
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -31,28 +36,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A round repairs hold first, with the delay cells and a small margin so that only real misses get delay,
+# then setup with a margin that the rerouted wires may take back, and routes what changed. Rounds go on while
+# the extracted layout misses either.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 extract before
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "eco: extracted, worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
-
-# Hold first with the delay cells, as in the ECO stage, then setup without them.
-if {$setup_slack < 0 || $hold_slack < 0} {
+for {set round 1} {1} {incr round} {
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  puts [format "eco: round %d: extracted, worst setup %.1f ps, worst hold %.1f ps" $round $setup_slack $hold_slack]
+  if {$setup_slack >= 0 && $hold_slack >= 0} break
+  if {$round > $fix_rounds} { error "eco: violations left after $fix_rounds rounds" }
   set instances [llength [$block getInsts]]
   set shapes [net_shapes]
   global_route -start_incremental
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $fix_hold_margin
   set_dont_use $delay_cells
-  repair_timing -setup
+  repair_timing -setup -setup_margin $fix_setup_margin
   detailed_placement
-  puts "eco: repair added [expr {[llength [$block getInsts]] - $instances}] cells"
-  route_changed $shapes "last violations"
-  extract after
-} else {
-  report_stage after
+  puts "eco: round $round: repair added [expr {[llength [$block getInsts]] - $instances}] cells"
+  route_changed $shapes "round $round"
+  extract round_$round
 }
+report_stage after
 
 foreach inst $held { $inst setDoNotTouch 0 }
 dict for {name value} $status { [$block findInst $name] setPlacementStatus $value }
