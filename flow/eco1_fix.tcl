@@ -14,6 +14,7 @@ set reports $::env(STAGE_DIR)
 set fix_rounds 3
 set fix_hold_margin 3
 set fix_setup_margin 10
+set fix_slew_margin 10
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -36,6 +37,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Pins over their slew or capacitance limit, as the timer reports them
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
 # A round repairs hold first, with the delay cells and a small margin so that only real misses get delay,
 # then setup with a margin that the rerouted wires may take back, and routes what changed. Rounds go on while
 # the extracted layout misses either.
@@ -44,12 +53,15 @@ extract before
 for {set round 1} {1} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
-  puts [format "eco: round %d: extracted, worst setup %.1f ps, worst hold %.1f ps" $round $setup_slack $hold_slack]
-  if {$setup_slack >= 0 && $hold_slack >= 0} break
+  set limits [electrical_violations]
+  puts [format "eco: round %d: extracted, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
+    $round $setup_slack $hold_slack $limits]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} break
   if {$round > $fix_rounds} { error "eco: violations left after $fix_rounds rounds" }
   set instances [llength [$block getInsts]]
   set shapes [net_shapes]
   global_route -start_incremental
+  repair_design -slew_margin $fix_slew_margin -cap_margin $fix_slew_margin
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $fix_hold_margin
   set_dont_use $delay_cells

@@ -130,14 +130,17 @@ class Side:
         ones = np.full(WORDS, ONES, dtype=np.uint64)
         for node, bit in self.design.constants.items():
             values[node] = ones if bit == "1" else zero
+        self.variable = {}
         for node, source in self.driver.items():
             if source[0] == "port":
-                values[node] = pattern("port:" + source[1])
+                self.variable[node] = "port:" + source[1]
             else:
                 _, path, pin, index = source
                 kind = self.kind[path]
                 if kind in ("flop", "macro", "icg", "latch"):
-                    values[node] = pattern("%s:%s/%s[%d]" % (kind, path, pin, index))
+                    self.variable[node] = "%s:%s/%s[%d]" % (kind, path, pin, index)
+        for node, name in self.variable.items():
+            values[node] = pattern(name)
         # combinational cells in order of their inputs
         pending = {}
         waiting = defaultdict(list)
@@ -156,9 +159,10 @@ class Side:
             if missing == 0:
                 ready.append(path)
         depth = {node: 0 for node in values}
-        done = 0
+        self.order = []
         while ready:
             path = ready.pop()
+            self.order.append(path)
             cell = self.cells[path]
             scope = {"ONES": ones, "ZERO": zero}
             level = 0
@@ -180,7 +184,6 @@ class Side:
                     pending[follower] -= 1
                     if pending[follower] == 0:
                         ready.append(follower)
-            done += 1
         left = [path for path, count in pending.items() if count > 0]
         if left:
             raise SystemExit("%s: %d gates have inputs that nothing drives or lie on a loop, such as %s"
@@ -188,6 +191,16 @@ class Side:
         self.values = values
         self.depth = depth
         return values
+
+    def depends_on(self, names):
+        """Nets whose cone reaches any of the named variables."""
+        reached = {node for node, name in self.variable.items() if name in names}
+        for path in self.order:
+            cell = self.cells[path]
+            pins = [(pin, nodes[0]) for pin, nodes in cell.pins.items()]
+            if any(self.library.direction(cell.type, pin) == "input" and node in reached for pin, node in pins):
+                reached.update(node for pin, node in pins if self.library.direction(cell.type, pin) == "output")
+        return reached
 
 
 def port_bit(name, index, width):
@@ -234,6 +247,12 @@ def main():
         nodes.sort(key=rank)
 
     inserted = tuple(arguments.inserted.split(","))
+    # A net of the new netlist that reaches a register or port which the layout does not have cannot equal any
+    # net of the layout, however rarely the two differ on random patterns (an enable that compares a widened
+    # counter, say), so such nets are never matched and such sinks always count as changed.
+    new_variables = set(new.variable.values()) - set(base.variable.values())
+    fresh = new.depends_on(new_variables)
+
     base_sinks = {key: node for key, node in base.sinks().items() if not key.startswith(inserted)}
     new_sinks = {key: node for key, node in new.sinks().items() if not key.startswith(inserted)}
     gone = sorted(set(base_sinks) - set(new_sinks))
@@ -275,7 +294,7 @@ def main():
             if current in memo:
                 stack.pop()
                 continue
-            candidates = by_signature.get(new.values[current].tobytes())
+            candidates = None if current in fresh else by_signature.get(new.values[current].tobytes())
             if candidates:
                 memo[current] = reference(candidates[0])
                 stack.pop()
@@ -318,7 +337,7 @@ def main():
         if key not in base_sinks:
             continue
         old = base_sinks[key]
-        if base.values[old].tobytes() == new.values[node].tobytes():
+        if node not in fresh and base.values[old].tobytes() == new.values[node].tobytes():
             continue
         changed.append(key)
 
