@@ -32,6 +32,9 @@ proc report_stage {name} {
 
 # Nets whose pins changed or whose cells moved since the shapes were taken lose their wires and are routed
 # again. A further call of the detailed router goes on from the wires of the one before.
+set knot_limit 20
+set route_iterations 40
+
 proc route_changed {shapes label} {
   set block [ord::get_db_block]
   set touched 0
@@ -45,16 +48,17 @@ proc route_changed {shapes label} {
   puts "eco: $label: $touched nets routed again"
   set violations $::reports/eco_drc.rpt
   for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $violations -verbose 1
+    detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::route_iterations
     if {![file exists $violations] || [file size $violations] == 0} return
     puts "eco: $label: detailed routing call $call left violations"
 
-    # Where the router could not open a knot, the nets of the knot and the signal nets of every cell within
-    # a few microns of it lose their wires, so that the next call routes them afresh along their guides
-    # with room to move.
+    # Where the router could not open a few knots, the nets of each knot and the signal nets of every cell
+    # within a few microns of it lose their wires, so that the next call routes them afresh along their
+    # guides with room to move. Many violations are left to the next call as they are.
     set file [open $violations]
     set text [read $file]
     close $file
+    if {[regexp -all {violation type} $text] > $::knot_limit} continue
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {$call * 2 * $units}]
     set knotted {}
@@ -73,10 +77,13 @@ proc route_changed {shapes label} {
         }
       }
     }
+    # They get new guides too, from an incremental global route that sees where the tracks are taken.
+    global_route -start_incremental
     dict for {name -} $knotted {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
+    global_route -end_incremental
     puts "eco: $label: [dict size $knotted] nets at the violations routed afresh"
   }
   error "eco: $label: detailed routing left violations, see $violations"
