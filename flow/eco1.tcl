@@ -16,6 +16,11 @@ set reports $::env(STAGE_DIR)
 set eco_bin 5.0
 set eco_density 0.74
 
+# Repair on global routes aims this far past the limits, which the extracted wires take back: the routed ECO
+# read 10 to 17 ps worse in setup than its global routes, and a few nets went over the slew limit.
+set eco_setup_margin 15
+set eco_slew_margin 10
+
 proc distance {inst x y} {
   lassign [$inst getLocation] u v
   expr {abs($u - $x) + abs($v - $y)}
@@ -548,7 +553,7 @@ set instances [llength [$block getInsts]]
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage patched
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # The new entries are clocked as late as the released ones, so every path from the collector's port register
 # into them needs delay. Hold repair may use the kit's delay cells here, each of which stands for several
@@ -559,7 +564,7 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells

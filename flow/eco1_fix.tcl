@@ -68,11 +68,11 @@ proc electrical_violations {} {
 }
 
 # The extracted timing here reads some picoseconds better than the sign-off's, so setup is held to a small
-# target above zero, which threshold swaps of the cells on the worst paths reach first. A round repairs slew
-# and load, then hold, with the delay cells and a small margin so that only real misses
-# get delay, then setup with a small margin, and routes what changed. The margins stay small because more than
-# a thousand endpoints behind ls_req_ready lie within a few picoseconds of both limits, and a wide margin
-# rebuffers them all. Rounds go on while the extracted layout misses anything.
+# target above zero, which threshold swaps of the cells on the worst paths reach first. A round then repairs
+# slew and load, hold with the delay cells and a small margin so that only real misses get delay, and setup
+# with a small margin, and routes what changed. The margins stay small because more than a thousand endpoints
+# behind ls_req_ready lie within a few picoseconds of both limits, and a wide margin rebuffers them all.
+# Rounds go on while the extracted layout misses anything.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set trees [tree_cells]
 extract before

@@ -77,13 +77,10 @@ proc route_changed {shapes label} {
         }
       }
     }
-    # They get new guides too, from an incremental global route that sees where the tracks are taken.
-    global_route -start_incremental
     dict for {name -} $knotted {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental
     puts "eco: $label: [dict size $knotted] nets at the violations routed afresh"
   }
   error "eco: $label: detailed routing left violations, see $violations"
