@@ -918,7 +918,10 @@ def main():
         config_path = need(options.config, "the sign-off configuration")
         with open(config_path, "rb") as handle:
             config = tomllib.load(handle)
-        limits_path = need(config.get("include", ""), "the limits that the configuration includes")
+        included = config.get("include", "")
+        if isinstance(included, list):
+            included = next((name for name in included if name.endswith(".limits.toml")), "")
+        limits_path = need(included, "the limits that the configuration includes")
         with open(limits_path, "rb") as handle:
             limits = tomllib.load(handle)
 
