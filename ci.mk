@@ -2,7 +2,7 @@
 # `make ci` runs them all, prints one line per step and ends with "N passed, N failed".
 
 CI_BUILD ?= build/ci
-SIGNOFF_CONFIG := signoff/ossa_simt.toml
+CI_CONFIG := signoff/ossa_simt.toml
 
 CI_STEPS := model lane function eco1-function place equiv early floorplan gating vt
 
@@ -35,7 +35,7 @@ ci-lane:
 
 # the sign-off command's function checks on the RTL and the bench
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
 
 # the same on release 1.1's patched RTL and bench
 ci-eco1-function:
@@ -53,7 +53,7 @@ ci-equiv: ci-place
 
 # constraints, exceptions and taps of the placed layout in both modes
 ci-early: ci-place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(CI_BUILD)/signoff_early
+	signoff run $(CI_CONFIG) --early $(PLACE_DIR)/placed.def --out $(CI_BUILD)/signoff_early
 
 # floorplan and scan targets of the placed layout and the flow's settings
 ci-floorplan: ci-place
