@@ -162,3 +162,9 @@ Not run
 
 The SPEF and the GDS were not read back by another tool than the sign-off command, and no Liberty model
 covers ``shift``. No silicon or chip-level timing exists yet.
+
+Release 1.1
+-----------
+
+Release 1.1 is not signed off (run record Release 1.1): its sign-off run on the best layout ends with the clock
+check open, which ``signoff/pending`` lists, so neither a release run nor a clean-clone run was made for it.

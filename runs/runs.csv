@@ -29,3 +29,11 @@ rv1,9e09695+ 2026-12-20,global route (then routed clean to GDS),0.104,0.000,0.01
 run-7,81e0b87 2026-12-20,sign-off (full) with --record,0.115,0.000,0.012,0,0,9937
 run-8,81e0b87 2026-12-20,sign-off release run (all checks and faults),0.115,0.000,0.012,0,0,9937
 run-9,81e0b87 clean clone 2026-12-20,make signoff from RTL (full),0.115,0.000,0.012,0,0,9937
+eco1-e1,2026-12-20 working tree,ECO stage: detailed route stopped (11159 violations),-0.019,-0.107,-0.148,,11159,
+eco1-e2,2026-12-20 working tree,ECO stage: detailed route stopped (6605 violations),-0.002,-0.004,0.001,,6605,
+eco1-e5,2026-12-20 working tree,ECO stage routed clean (extracted),0.011,0.000,-0.001,,0,
+eco1-s1,2026-12-20 working tree,sign-off (full) FAIL: equiv gatesim rtl electrical,0.003,0.000,0.012,,0,
+eco1-s2,2026-12-20 working tree,last-violations stage: route did not converge,-0.009,,0.012,,2349,
+eco1-s3,a96a6d1 2026-12-20,sign-off (full) FAIL: clocks (port skew 124.4 ps; clock slew 79.1 ps),0.008,0.000,0.012,0,0,10548
+eco1-c1,2026-12-20 working tree,last-violations stage: three rounds left setup open,-0.031,,0.012,,0,
+eco1-c2,2026-12-20 working tree,ECO stage routed (extracted),-0.041,-3.510,0.012,,0,
