@@ -220,6 +220,7 @@ starting a new base layout.
 The project's own checks pass on the ECO's layout (148 floorplan and scan targets, with the chains balanced at
 738 and 739 flops; 99.62% of flops gated; 5.50% SLVT). The power ratios on release 1.1's netlist with its
 bench (``make eco1-power``) are 0.064 idle and 0.383 and 0.347 partial, against 0.062, 0.381 and 0.345 for
-release 1.0; the workload's standard-cell power is 9.80 mW. ``make signoff`` ends release 1.1's part with
-SIGNOFF OPEN, the clock check listed in ``signoff/pending``. The release run of release 1.1 and a clean-clone
+release 1.0; the workload's standard-cell power is 9.80 mW. With the clock check listed in ``signoff/pending``,
+``make signoff-1.1 SIGNOFF_ARGS=--record`` on the same layout (run s3o) ends in SIGNOFF OPEN: 30 checks pass,
+the clock check is open, and the record of its figures is in ``runs/signoff.csv``. The release run of release 1.1 and a clean-clone
 run of ``make signoff`` with both releases were not made, since release 1.1 is not signed off.

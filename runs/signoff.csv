@@ -22,3 +22,27 @@ ossa_simt,setup_slack_ns,0.115021
 ossa_simt,synth_cells,53404
 ossa_simt,timed_endpoints,49382
 ossa_simt,wire_length_um,601714
+ossa_simt_eco1,bench_cycles,43000
+ossa_simt_eco1,bench_cycles_per_instruction,9.598
+ossa_simt_eco1,bench_idle_from_ns,1756.88
+ossa_simt_eco1,bench_idle_to_ns,4256.88
+ossa_simt_eco1,bench_ls_cycles_per_row,1
+ossa_simt_eco1,bench_partial_alt_from_ns,1754.38
+ossa_simt_eco1,bench_partial_alt_to_ns,112818
+ossa_simt_eco1,bench_partial_half_from_ns,1764.38
+ossa_simt_eco1,bench_partial_half_to_ns,67971.9
+ossa_simt_eco1,bench_workload_from_ns,1888.12
+ossa_simt_eco1,bench_workload_to_ns,54453.1
+ossa_simt_eco1,cell_area_um2,10548
+ossa_simt_eco1,core_area_um2,37635.1
+ossa_simt_eco1,die_area_um2,39366
+ossa_simt_eco1,excepted_endpoints,592
+ossa_simt_eco1,exceptions,19
+ossa_simt_eco1,hold_slack_ns,0.012364
+ossa_simt_eco1,max_delays_ns,1.25
+ossa_simt_eco1,period_ns,1.25
+ossa_simt_eco1,power_mw,48.2611
+ossa_simt_eco1,setup_slack_ns,0.008279
+ossa_simt_eco1,synth_cells,55292
+ossa_simt_eco1,timed_endpoints,51566
+ossa_simt_eco1,wire_length_um,740423
