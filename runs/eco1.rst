@@ -210,9 +210,9 @@ Outcome
 -------
 
 With the released cells where they are, the new entries' select logic closes setup from ``ls_req_ready`` only
-when their clock comes late, and the clock check then fails. The issue is the depth of the new entries'
-select logic behind an input that already has only a few tens of picoseconds to spare, in a region that
-release 1.0 filled. Two ways remain, and neither is an ECO on this layout: a new base layout for release 1.1,
+when their clock comes late, and the clock check then fails. The cause is the depth of the new entries'
+select logic behind an input whose paths into the queue already used most of the cycle (115 ps to spare in
+release 1.0), in a region that release 1.0 filled. Two ways remain, and neither is an ECO on this layout: a new base layout for release 1.1,
 or a change that takes ``ls_req_ready`` off entries 3 and 4, such as a fixed head with four entries written in
 place behind it (review row E1), where ``ls_req_ready`` would reach about 280 flops. We stopped there, before
 starting a new base layout.
