@@ -217,8 +217,10 @@ or a change that takes ``ls_req_ready`` off entries 3 and 4, such as a fixed hea
 place behind it (review row E1), where ``ls_req_ready`` would reach about 280 flops. We stopped there, before
 starting a new base layout.
 
-The project's own checks pass on the ECO's layout (148 floorplan and scan targets, with the chains balanced at
-738 and 739 flops; 99.62% of flops gated; 5.50% SLVT). The power ratios on release 1.1's netlist with its
+The project's own checks pass on the ECO's layout, run by ``make signoff-1.1`` with release 1.1's sources and
+bench: 148 floorplan and scan targets, with the chains balanced at 738 and 739 flops; a pattern through all
+17 chains of the final netlist with ``scan_en`` high; 99.62% of flops gated; 5.50% SLVT; no control output
+unknown in the four-state run. The power ratios on release 1.1's netlist with its
 bench (``make eco1-power``) are 0.064 idle and 0.383 and 0.347 partial, against 0.062, 0.381 and 0.345 for
 release 1.0; the workload's standard-cell power is 9.80 mW. With the clock check listed in ``signoff/pending``,
 ``make signoff-1.1 SIGNOFF_ARGS=--record`` on the same layout (run s3o) ends in SIGNOFF OPEN: 30 checks pass,
