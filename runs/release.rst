@@ -168,3 +168,12 @@ Release 1.1
 
 Release 1.1 is not signed off (run record Release 1.1): its sign-off run on the best layout ends with the clock
 check open, which ``signoff/pending`` lists, so neither a release run nor a clean-clone run was made for it.
+
+A clean clone of commit 1a31511, which holds release 1.1's flow and the restructured view and sign-off targets
+of the Makefile, ran ``make signoff`` after the README (run 10). Its release 1.0 part rebuilt the block from RTL
+and ended in SIGNOFF PASS, 31 checks, with the record 25 of 25 within 2%, and the project's own checks passed
+(148 floorplan and scan targets, gating, SLVT, power ratios, a pattern through all 17 chains, four-state), so
+release 1.0 still builds and signs off as it did. Its release 1.1 part then made the same netlist patch and the
+same ECO stage as the working tree (465 changed sinks, 2,850 repair cells, 7,313 nets routed again) and was
+still routing when this record was written; its verdict is not recorded here.
+

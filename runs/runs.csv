@@ -38,3 +38,4 @@ eco1-s3,a96a6d1 2026-12-20,sign-off (full) FAIL: clocks (port skew 124.4 ps; clo
 eco1-c1,2026-12-20 working tree,last-violations stage: three rounds left setup open,-0.031,,0.012,,0,
 eco1-c2,2026-12-20 working tree,ECO stage routed (extracted),-0.041,-3.510,0.012,,0,
 eco1-s3o,fae1684 2026-12-20,sign-off (full) with --record and the clock miss pending: SIGNOFF OPEN,0.008,0.000,0.012,0,0,10548
+run-10,1a31511 clean clone 2026-12-20,make signoff: release 1.0 part (full) PASS; release 1.1 part not finished,0.115,0.000,0.012,0,0,9937
