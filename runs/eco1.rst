@@ -26,9 +26,9 @@ waits). On release 1.1 it prints ``FIGURE ls_cycles_per_row 1.000``; on release 
 
 The review of the change (rows E1 to E5 of the design review) found that no run exercised a completion with a
 row in entry 3 or 4, which the held-row part now does, and predicted the timing finding below: ``ls_req_ready``
-now reaches 1,356 flops instead of 814. Mutants drawn from the two changed modules alone caught 25 of 30 and
-19 of 20 in control logic; the five survivors change no output and are listed with their reasons in the bench
-README. The sign-off command's own draw over all modules caught 30 of 30 and 19 of 20.
+now reaches 1,356 flops instead of 814. Mutants drawn from the two changed modules alone (a scratch copy of the configuration
+that kept every other module free of mutants, not kept in the repository) caught 25 of 30 and 19 of 20 in
+control logic; the five survivors change no output and are listed with their reasons in the bench README. The sign-off command's own draw over all modules caught 30 of 30 and 19 of 20.
 
 Netlist patch
 -------------
