@@ -366,6 +366,19 @@ launch its top-of-stack entry, one cycle after the transfer. Every clock-gate en
 The request queue of the load-store port holds five rows in release 1.1 (three in release 1.0), and the
 return path a staging register and two entries.
 
+In release 1.1 the request queue is a head register, which drives ``ls_req_*``, and a ring of four entries
+behind it that is written in place at a write pointer and read at a read pointer. A row from the port
+register goes straight into the head when the head is empty, or when its row leaves in the same cycle and the
+ring is empty. Otherwise it is written into the ring. When the head's row is taken, the head loads the
+ring's oldest row in the same edge, so a queue that holds rows offers one in every cycle. ``ls_req_ready``
+then decides only the head's next row, the read pointer, the valid bits and the credit, and never moves a
+row inside the ring. Release 1.0's queue of three entries shifted its rows towards the head on every pop.
+
+The outputs leave the head register and not a select over the entries. The load-store unit takes 680 ps of
+the cycle after ``ls_req_*``, which leaves 570 ps inside the block, and release 1.0 already used most of it
+(``ls_req_warp`` at 648 ps from the clock's source at SS, including the clock tree). A five-way select behind
+the read pointer would add its depth and the pointer's fanout to every output bit.
+
 Register banks
 ~~~~~~~~~~~~~~
 
