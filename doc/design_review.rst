@@ -11,6 +11,16 @@ or ST row every cycle) was reviewed the same way, from the requirements, the pla
 at the queue's limits, under back-pressure and with a core reset in mid-burst. Its findings are E1 to E5.
 Release 1.1's bench runs are those of its patched bench (``hazards_rate`` holds the request-rate part).
 
+E1 was filed as minor, and it decided the first attempt at release 1.1: in the ECO of the shifting queue
+the paths from ``ls_req_ready`` into the new entries closed only with those entries clocked 124 ps late,
+which the clock check rejects (runs s3, c1 and c2 of the run record of release 1.1). The second attempt
+replaces the shifting queue with a head register and a four-entry ring written in place, as E1 proposed.
+Its review worked the ring's limits cycle by cycle and in a standalone random simulation of the port
+(eight seeds of 500,000 cycles against a reference queue, every occupancy with push, pop and both, pointer
+wraps at every occupancy, resets at every occupancy, and a four-state run): wrap, full and empty with the
+busy check, a push and a pop in one cycle, back-pressure, a core reset with rows in the ring, the three
+kinds of clock gate, the outputs after reset and the credit loop all hold. Its findings are E6 to E8.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -125,15 +135,19 @@ Release 1.1's bench runs are those of its patched bench (``hazards_rate`` holds 
        (interface document, section Resets).
      - ``core_reset`` (reset with loads outstanding)
    * - E1
-     - ``ls_req_ready`` reaches 1,356 flops instead of 814, and the synthesis estimate of its path into
-       entry 3 is 57 ps short of the period, on a path that routed with 115 ps to spare in release 1.0.
-     - minor
-     - None in the RTL, which keeps the smallest change. The ECO buffers the new loads; a ring of four
-       entries behind a fixed head would cut the fanout to about 280 flops and stays for a later release.
-     - ``slack`` of the sign-off command on release 1.1's layout; worst paths in the ECO record
+     - First attempt (shifting queue of five): ``ls_req_ready`` reaches 1,356 flops instead of 814, and the
+       synthesis estimate of its path into entry 3 is 57 ps short of the period, on a path that routed with
+       115 ps to spare in release 1.0.
+     - minor (decided the first attempt)
+     - First attempt: none in the RTL, and the ECO failed the clock check on it (runs s3, c1, c2). Second
+       attempt: a head register and a ring of four entries written in place; ``ls_req_ready`` reaches 280
+       flops, at most 5 gates deep (release 1.0: 814 flops, 6 gates).
+     - ``slack`` and ``clocks`` of the sign-off command on release 1.1's layout; worst paths in the ECO
+       record
    * - E2
-     - No run printed the figure that release 1.1 is judged on, and a change that leaves entries 3 and 4 out
-       of the per-warp busy check passed every run: a warp completed with a request row still in entry 3.
+     - First attempt: no run printed the figure that release 1.1 is judged on, and a change that leaves
+       entries 3 and 4 out of the per-warp busy check passed every run: a warp completed with a request row
+       still in entry 3.
      - serious
      - The patched bench's request-rate part prints ``ls_cycles_per_row`` and checks every row, and holds a
        warp's last row in entry 3 behind ``ls_req_ready`` low while its EXIT waits to complete.
@@ -153,4 +167,28 @@ Release 1.1's bench runs are those of its patched bench (``hazards_rate`` holds 
      - The interface and the specification still named a request register where release 1.1 has a queue.
      - minor
      - Both say request queue, with its five rows (three in release 1.0).
+     - document
+   * - E6
+     - The held-row part of ``hazards_rate`` filled the ring from wherever earlier traffic had left the write
+       pointer, so ring entries 3 and 4 held only rows of the warp that also owned the head. A change that
+       leaves ring entry 3 out of the per-warp busy check passed all 12 runs.
+     - serious
+     - The bench holds a lone row of a different warp in every entry of the ring, wherever the pointers
+       stand, while each warp's EXIT waits, and checks that no warp completes before its row has left.
+     - ``hazards_rate`` (held-row part)
+   * - E7
+     - The ring's pointers were two bits wide whatever ``LS_QUEUE`` said and wrapped by overflow. With
+       ``LS_QUEUE`` at 4 a row was written to an entry that does not exist and lost, and at 6 a ring entry was
+       overwritten while it held a row, both without a warning.
+     - minor
+     - The pointer width follows the ring's size and each pointer wraps at its last entry. The standalone
+       random simulation passes with ``LS_QUEUE`` at 4, 5, 6 and 7; the collector's three-bit credit count
+       holds up to seven.
+     - the review's standalone simulation (not part of the bench)
+   * - E8
+     - The review table, the integration notes, the release notes, the README and the bench's list of
+       surviving mutants still described the first attempt's shifting queue.
+     - minor
+     - Each names the attempt its figures belong to, and the second attempt's figures come from its own
+       layout and sign-off runs.
      - document

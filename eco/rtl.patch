@@ -1,19 +1,21 @@
 diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
 --- a/rtl/lsu_port.sv	2026-12-20 14:39:14.284330086 +0000
-+++ b/rtl/lsu_port.sv	2026-12-20 14:39:31.162474040 +0000
-@@ -1,8 +1,9 @@
++++ b/rtl/lsu_port.sv	2026-12-20 14:52:19.044183373 +0000
+@@ -1,9 +1,10 @@
  // Load-store port
  //
 -// Request rows from the collector's port register pass through a three-entry queue whose first entry
 -// drives the ls_req outputs, so the east edge sees only flops. The collector holds one credit per
 -// entry. The load table keeps warp, destination, mask and the rows still to be written of each load,
+-// indexed by tag. Returns enter a staging register and a two-entry queue, and ls_ret_ready is computed
 +// Request rows from the collector's port register wait in a five-entry queue: a head register that
 +// drives the ls_req outputs, so the east edge sees only flops, and a four-entry ring behind it that is
 +// written in place. ls_req_ready reloads only the head and moves the ring's read pointer, never the
-+// ring's rows. The collector holds one credit per entry. The load table keeps warp, destination, mask and the rows still to be written of each load,
- // indexed by tag. Returns enter a staging register and a two-entry queue, and ls_ret_ready is computed
++// ring's rows. The collector holds one credit per entry. The load table keeps warp, destination, mask
++// and the rows still to be written of each load, indexed by tag. Returns enter a staging register and a two-entry queue, and ls_ret_ready is computed
  // a cycle ahead so that a return it admits always finds room. The port is clocked only while a row, a
  // load or a return is on its way.
+ module lsu_port
 @@ -73,7 +74,7 @@
    // ---------------------------------------------------------------------------------------------
    // Port clock
@@ -32,7 +34,7 @@ diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
      .test_enable (scan_en),
      .gated_clk   (port_clk)
    );
-@@ -99,69 +100,93 @@
+@@ -99,69 +100,101 @@
      logic [127:0] data;
    } request_t;
  
@@ -47,19 +49,24 @@ diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
 -  logic [2:0]     valid_kept;
 +  // entry 0 is the head, entries 1 to RING form the ring behind it
 +  localparam int RING = LS_QUEUE - 1;
++  localparam int POINTER = RING > 1 ? $clog2(RING) : 1;
 +
 +  logic [LS_QUEUE-1:0]     queue_valid;
 +  request_t [LS_QUEUE-1:0] queue;
 +  request_t                head_next;
 +  request_t                incoming;
-+  logic [1:0]              ring_read;
-+  logic [1:0]              ring_write;
++  logic [POINTER-1:0]      ring_read;
++  logic [POINTER-1:0]      ring_write;
 +  logic [LS_QUEUE-1:0]     ring_load;
 +  logic                    ring_any;
 +  logic                    ring_take;
 +  logic                    push;
 +  logic                    pop;
 +  logic                    advance;
++
++  function automatic logic [POINTER-1:0] ring_step(logic [POINTER-1:0] pointer);
++    return pointer == POINTER'(RING - 1) ? '0 : pointer + 1'b1;
++  endfunction
  
    assign incoming = '{store: mem_st, tag: mem_tag, warp: mem_warp, row: mem_row, mask: mem_mask,
                        addr: mem_addr, data: mem_data};
@@ -70,10 +77,10 @@ diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
 -  assign valid_kept = push ? (queue_valid | (~queue_valid & {queue_valid[1:0], 1'b1})) : queue_valid;
 +  assign advance = ~queue_valid[0] | pop;
 +  assign ring_any = |queue_valid[LS_QUEUE-1:1];
-+
+ 
 +  // A row goes straight to the head only when the head takes a row and the ring is empty.
 +  assign ring_take = push & ~(advance & ~ring_any);
- 
++
 +  // The ring entry under the write pointer is loaded on every push behind a valid head, before
 +  // ls_req_ready is known, and holds a row only when ring_take marks it valid.
    always_comb begin
@@ -87,22 +94,22 @@ diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
 -      end
 +    ring_load[0] = 1'b0;
 +    for (int e = 1; e < LS_QUEUE; e++) begin
-+      ring_load[e] = push & queue_valid[0] & (ring_write == 2'(e - 1));
-+    end
-+  end
-+
++      ring_load[e] = push & queue_valid[0] & (ring_write == POINTER'(e - 1));
+     end
+   end
+ 
 +  // ls_req_ready only chooses between the held head and the row that is waiting for it.
 +  always_comb begin
 +    request_t waiting;
 +    waiting = queue[0];
 +    if (ring_any) begin
-+      waiting = queue[3'(ring_read) + 3'd1];
++      waiting = queue[int'(ring_read) + 1];
 +    end else if (push) begin
 +      waiting = incoming;
-     end
++    end
 +    head_next = advance ? waiting : queue[0];
-   end
- 
++  end
++
    always_ff @(posedge port_clk) begin
      if (rst) begin
        queue_valid <= '0;
@@ -119,12 +126,15 @@ diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
 -        queue_open[e] <= (|(valid_kept >> e)) | mem_coming;
 +      queue_valid[0] <= ~advance | ring_any | push;
 +      for (int e = 1; e < LS_QUEUE; e++) begin
-+        queue_valid[e] <= (queue_valid[e] & ~(advance & (ring_read == 2'(e - 1))))
-+                        | (ring_take & (ring_write == 2'(e - 1)));
++        queue_valid[e] <= (queue_valid[e] & ~(advance & (ring_read == POINTER'(e - 1))))
++                        | (ring_take & (ring_write == POINTER'(e - 1)));
++      end
++      if (advance & ring_any) begin
++        ring_read <= ring_step(ring_read);
        end
-+      // RING is four, so both pointers wrap by overflow
-+      ring_read <= ring_read + 2'(advance & ring_any);
-+      ring_write <= ring_write + 2'(ring_take);
++      if (ring_take) begin
++        ring_write <= ring_step(ring_write);
++      end
 +      credit <= pop;
 +      // the head's gate ignores ls_req_ready, so the head may be clocked once more after a pop
 +      head_open <= (|queue_valid) | push | mem_coming;
@@ -159,7 +169,7 @@ diff -ru a/rtl/lsu_port.sv b/rtl/lsu_port.sv
        if (rst && e == 0) begin
          held.store <= 1'b0;
          held.tag <= '0;
-@@ -378,7 +403,7 @@
+@@ -378,7 +411,7 @@
    always_comb begin
      for (int w = 0; w < 8; w++) begin
        warp_busy[w] = 1'b0;
