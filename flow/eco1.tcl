@@ -84,6 +84,41 @@ proc eco_reconnect {name pin index reference} {
 }
 
 proc eco_remove {name} { odb::dbInst_destroy [eco_find $name] }
+
+# A register that the change removes hands its scan input to the link after it. Anything else that it still
+# drives means that the patch left a load of it behind.
+set removed_registers {}
+proc eco_remove_register {name} {
+  set inst [eco_find $name]
+  set scan_in [[$inst findITerm SI] getNet]
+  set out [[$inst findITerm QN] getNet]
+  if {$out ne "NULL"} {
+    if {[llength [$out getBTerms]]} { error "eco: removed register $name drives a port" }
+    foreach iterm [$out getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ($pin eq "A" && [string match scan_out_gate_* [$load getName]])
+          || ($pin eq "A" && [regexp {^(BUF|HB)} [[$load getMaster] getName]])} {
+        $iterm disconnect
+        $iterm connect $scan_in
+      } else {
+        error "eco: removed register $name still drives [$load getName]/$pin"
+      }
+    }
+  }
+  # the scan-enable and clock nets are held; they let go of this register alone
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+    }
+  }
+  odb::dbInst_destroy $inst
+  lappend ::removed_registers $name
+}
 proc eco_clock {name pin source} { lappend ::clocks [list [eco_find $name] $pin $source] }
 proc eco_scan_enable {name pin} { lappend ::scan_enables [list [eco_find $name] $pin] }
 
@@ -98,7 +133,7 @@ foreach net [$block getNets] {
     incr emptied
   }
 }
-puts "eco: [llength $added] cells added, [expr {[dict size $released] - [llength [$block getInsts]] + [llength $added]}] removed, $emptied nets emptied"
+puts "eco: [llength $added] cells added, [expr {[dict size $released] - [llength [$block getInsts]] + [llength $added]}] removed ([llength $removed_registers] of them registers), $emptied nets emptied"
 
 # ---------------------------------------------------------------------------------------------
 # Placement of the new cells
@@ -356,6 +391,147 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 report_displacement "[llength $clock_cells] clock buffers" $clock_cells
+
+# ---------------------------------------------------------------------------------------------
+# Clock tap of the new gates
+
+# Hung where the released gate of the same queue is, the new gates' flops came 124 ps late in the first
+# attempt, and three gates on that leaf broke the slew limit. The new gates move to a buffer of their own,
+# fed from the net up the released tree (below the port's gate) that brings their flops nearest to the mean
+# arrival of the released entries' flops at SS. The buffer drives only the new gates.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_clock_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $corner]}] }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+proc plain_name {name} { string map {\\ ""} $name }
+proc clock_pin_of {inst} { sta::find_pin "[plain_name [$inst getName]]/CLK" }
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [sta::find_pin "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] }
+  }
+  error "eco: clock net [$net getName] has no driver"
+}
+
+if {[dict size $new_gates]} {
+  set tap_corner [lindex $corners 0]
+  set_propagated_clock [all_clocks]
+
+  # flops of the new gates, and of the released gates of the same name but for its indices
+  set new_pins {}
+  set gate_pins {}
+  set pattern ""
+  dict for {name gate} $new_gates {
+    lappend gate_pins [clock_pin_of $gate]
+    foreach sink [dict get $orphans $name] { lappend new_pins [clock_pin_of [lindex $sink 0]] }
+    set pattern [regsub -all {\\?\[[0-9]+\\?\]} $name {*}]
+  }
+  set reference_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![dict exists $released [$inst getName]]} continue
+    if {![string match $pattern [$inst getName]]} continue
+    foreach leaf [clock_leaves [[$inst findITerm GCLK] getNet]] {
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend reference_pins [clock_pin_of [$iterm getInst]]
+        }
+      }
+    }
+  }
+  if {![llength $reference_pins]} { error "eco: no released flops under gates like $pattern" }
+
+  # the nets up the released tree from where the new gates hang now, up to the gate or port above it
+  set first_net [[[lindex [dict values $new_gates] 0] findITerm CLK] getNet]
+  set candidates {}
+  set net $first_net
+  while {1} {
+    lappend candidates $net
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+
+  estimate_parasitics -placement
+  set target [mean_clock_arrival $reference_pins $tap_corner]
+  set below [expr {[mean_clock_arrival $new_pins $tap_corner] - [mean_clock_arrival $gate_pins $tap_corner]}]
+  puts [format "eco: clock tap: released flops at %.1f ps, new gates' flops %.1f ps after their gates, %d nets up the tree" \
+    $target $below [llength $candidates]]
+
+  # one buffer for the new gates, where they stand
+  set sum_x 0
+  set sum_y 0
+  foreach gate [dict values $new_gates] {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set tap_buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers end]] clkbuf_eco1_net_tap]
+  set tap_net [odb::dbNet_create $block eco1_net_tap]
+  $tap_net setSigType CLOCK
+  $tap_buffer setLocation [expr {$sum_x / [dict size $new_gates]}] [expr {$sum_y / [dict size $new_gates]}]
+  $tap_buffer setPlacementStatus PLACED
+  set where(clkbuf_eco1_net_tap) [$tap_buffer getLocation]
+  [$tap_buffer findITerm Y] connect $tap_net
+  foreach gate [dict values $new_gates] {
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend clock_cells $tap_buffer
+
+  # Each try puts the buffer on the net whose arrival, with the buffer's delay as last measured, comes
+  # nearest to the released flops, until a net repeats.
+  set buffer_delay 20.0
+  set tried {}
+  set best ""
+  for {set try 0} {$try < 5} {incr try} {
+    set choice ""
+    foreach net $candidates {
+      set arrival [clock_arrival [driver_pin $net] $tap_corner]
+      set error [expr {abs($arrival + $buffer_delay + $below - $target)}]
+      if {$choice eq "" || $error < $choice_error} {
+        set choice $net
+        set choice_error $error
+        set choice_arrival $arrival
+      }
+    }
+    if {[dict exists $tried [$choice getName]]} break
+    set iterm [$tap_buffer findITerm A]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $choice
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $new_pins $tap_corner]
+    set buffer_delay [expr {$mean - $below - $choice_arrival}]
+    dict set tried [$choice getName] $mean
+    puts [format "eco: clock tap on %s: new flops at %.1f ps, %+.1f ps from the released ones" [$choice getName] \
+      $mean [expr {$mean - $target}]]
+    if {$best eq "" || abs($mean - $target) < $best_error} {
+      set best $choice
+      set best_error [expr {abs($mean - $target)}]
+    }
+  }
+  set iterm [$tap_buffer findITerm A]
+  $iterm disconnect
+  $iterm connect $best
+  estimate_parasitics -placement
+  foreach pin [concat [list [driver_pin $best] [driver_pin $tap_net]] $gate_pins] {
+    with_output_to_variable text { report_slews -corner $tap_corner -digits 1 $pin }
+    regsub -all {\s+} [string trim $text] { } text
+    puts "eco: clock tap: slew $text"
+  }
+  global_connect
+  detailed_placement
+}
 
 # ---------------------------------------------------------------------------------------------
 # Scan
