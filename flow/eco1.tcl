@@ -281,7 +281,8 @@ report_displacement "[llength $added] new cells" $added
 # ---------------------------------------------------------------------------------------------
 # Clocks of the new flops and clock gates
 
-# The clock nets at the bottom of a released gate's tree, each with its driver
+# The clock nets at the bottom of a released gate's tree that clock flops. Nets that feed only clock gates
+# come early, by the gates' own latency, and are left out.
 proc clock_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -295,7 +296,7 @@ proc clock_leaves {net} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|CKINV|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
         incr sinks
       }
     }
