@@ -33,16 +33,16 @@ ossa_simt_eco1,bench_partial_half_from_ns,1764.38
 ossa_simt_eco1,bench_partial_half_to_ns,67971.9
 ossa_simt_eco1,bench_workload_from_ns,1888.12
 ossa_simt_eco1,bench_workload_to_ns,54453.1
-ossa_simt_eco1,cell_area_um2,10548
+ossa_simt_eco1,cell_area_um2,10140.1
 ossa_simt_eco1,core_area_um2,37635.1
 ossa_simt_eco1,die_area_um2,39366
 ossa_simt_eco1,excepted_endpoints,592
 ossa_simt_eco1,exceptions,19
-ossa_simt_eco1,hold_slack_ns,0.012364
+ossa_simt_eco1,hold_slack_ns,0.012361
 ossa_simt_eco1,max_delays_ns,1.25
 ossa_simt_eco1,period_ns,1.25
-ossa_simt_eco1,power_mw,48.2611
-ossa_simt_eco1,setup_slack_ns,0.008279
-ossa_simt_eco1,synth_cells,55292
+ossa_simt_eco1,power_mw,47.9699
+ossa_simt_eco1,setup_slack_ns,0.096544
+ossa_simt_eco1,synth_cells,53184
 ossa_simt_eco1,timed_endpoints,51566
-ossa_simt_eco1,wire_length_um,740423
+ossa_simt_eco1,wire_length_um,668884

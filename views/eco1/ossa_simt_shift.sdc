@@ -17,8 +17,8 @@ set_clock_uncertainty -hold 8.0000 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
 # Port delays count from the clock pin of an ungated register, which the open timer clocks in every
 # mode. Its arrival less the mean arrival over the clock's registers, in ps:
-#   clk u_core_reset.meta$_DFF_P_/CLK: SS -13.0, FF -7.1
-#   ring_clk u_ring.g_error[1].u_error_sync.meta$_DFF_P_/CLK: SS -1.8, FF +0.4
+#   clk u_core_reset.meta$_DFF_P_/CLK: SS -4.3, FF -2.0
+#   ring_clk u_ring.g_error[1].u_error_sync.meta$_DFF_P_/CLK: SS -1.9, FF +0.3
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_core_reset.meta$_DFF_P_/CLK}] [get_ports {fe_done_ready}]
 set_input_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_core_reset.meta$_DFF_P_/CLK}] [get_ports {fe_done_ready}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_core_reset.meta$_DFF_P_/CLK}] [get_ports {fe_inst_op[0]}]
