@@ -1,12 +1,14 @@
 Ossa-SIMT release notes
 =======================
 
-Release 1.1 (not released)
---------------------------
+Release 1.1
+-----------
 
 Release 1.1 raises the memory and branch port's LD and ST rate from three rows in five cycles to one row a
-cycle, with a request queue of five entries and five credits, as an ECO on release 1.0's final layout. It is
-not signed off, so it is not handed off: the chip keeps release 1.0.
+cycle, with a request queue of five entries and five credits, as an ECO on release 1.0's final layout. The
+queue is a head register, which drives ``ls_req_*``, with a ring of four entries written in place behind it,
+so ``ls_req_ready`` reaches 280 flops (release 1.0: 814). Outline, pins, pin order, power grid, macros and
+every released cell stay where release 1.0 put them.
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +19,22 @@ not signed off, so it is not handed off: the chip keeps release 1.0.
    * - RTL and bench changes, as patches on release 1.0's
      - ``eco/rtl.patch``, ``eco/tb.patch``; the patched copy is ``build/eco1/src`` (``make eco1-sources``)
    * - Specification and interface text for both releases
-     - ``doc/spec.rst``, ``doc/interface.rst``; review rows E1 to E5 in ``doc/design_review.rst``
+     - ``doc/spec.rst``, ``doc/interface.rst``; review rows E1 to E8 in ``doc/design_review.rst``
    * - Netlist patch, ECO stages and frozen table
      - ``scripts/eco_patch.py``, ``flow/eco1.tcl``, ``flow/eco1_fix.tcl``, ``scripts/eco_frozen.py``
-   * - Sign-off configuration and the open item
-     - ``signoff/ossa_simt_eco1.toml``, ``signoff/pending``
-   * - Views of the best layout, for planning only
-     - ``views/eco1``
+   * - Sign-off configuration
+     - ``signoff/ossa_simt_eco1.toml`` with its generated frozen table
+   * - Hand-off views: LEF, Liberty at SS and FF, SDC of each mode (built: GDS, netlist, SPEF)
+     - ``views/eco1`` (``make eco1-views``, ``make eco1-views-commit``)
    * - Run record
-     - ``runs/eco1.rst``
+     - ``runs/eco1.rst``, ``runs/release.rst``
 
-On its best layout (run s3) every check of the sign-off command passes but the clock check. The bench gives
-``ls_cycles_per_row`` 1.000 (1.571 for release 1.0's RTL) and 9.598 cycles per warp instruction (9.656);
-setup is +8.3 ps and hold +12.4 ps; 5,814 cells were added and 812 removed, and no released cell moved or
-changed size. The new queue entries are clocked 124.4 ps after the mean of the registers behind
-``ls_req_ready``, where the clock check allows 62.5 ps, and a clock leaf has 79.1 ps of slew at TT against
-60 ps. Clocked earlier, the entries miss setup from ``ls_req_ready`` by 31 to 41 ps in the frozen layout.
-Closing release 1.1 needs a new base layout or a change that takes ``ls_req_ready`` off the new entries.
+The bench gives ``ls_cycles_per_row`` 1.000 (1.571 for release 1.0's RTL) and 9.598 cycles per warp
+instruction (9.656). Sign-off passes with setup +96.5 ps at SS and hold +12.4 ps at FF; 3,188 cells were added
+and 2,659 removed, 8,940 nets routed again, and no released cell moved or changed size. At the boundary,
+``ls_req_ready`` needs more setup and the ``ls_req_*`` outputs leave later (integration notes, section Release
+1.1), and the 16 chains on ``clk`` hold 738 or 739 flops (704 or 705). The first attempt at this release, a
+shifting queue of five, failed the clock check and was not released.
 
 Release 1.1 also fixes two points of release 1.0's hand-off, which hold for release 1.0's views as well and
 are built for both. The open timer timed no shift endpoint behind a clock gate with ``ossa_simt_shift.sdc``;

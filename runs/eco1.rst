@@ -3,17 +3,332 @@ Release 1.1: the memory port at one row a cycle, as an ECO
 
 Release 1.0 sends LD and ST rows three in five cycles, because the load-store port's request queue has three
 entries and the collector one credit for each, on a credit loop of five cycles. Release 1.1 gives the queue
-five entries and the collector five credits, so the port sends a row every cycle while ``ls_req_ready`` is
-high. We made the change as an ECO on release 1.0's final database, so that release 1.0 still builds and signs
-off exactly as it did. ``make eco1`` runs it in ``build/eco1``.
+five entries and the collector five credits, so that the port sends a row every cycle while ``ls_req_ready``
+is high. We made the change as an ECO on release 1.0's final database, so that release 1.0 still builds and
+signs off exactly as it did. ``make eco1`` runs it in ``build/eco1``.
 
-The ECO passes every check of the sign-off command but one. Its new queue entries must be clocked about
-125 ps after the other registers that ``ls_req_ready`` reaches for that input to meet setup, and the clock
-check allows 62.5 ps. Three placements of their clock were tried, and none meets both limits without moving
-released cells, so release 1.1 is not signed off and the miss stands in ``signoff/pending``.
+It took two attempts. The first made the three-entry shifting queue a five-entry shifting queue, and its ECO
+passed every check of the sign-off command but the clock check: ``ls_req_ready`` selected the next row of
+every entry, and the new entries met setup only when clocked 124 ps late. The second attempt changed the RTL
+at that cause. Its queue is a head register with a ring of four entries written in place behind it, so that
+``ls_req_ready`` no longer reaches the ring, and its ECO passes every check (run t2).
+
+Second attempt: a head register and a ring
+------------------------------------------
+
+.. image:: eco1.png
+   :width: 480
+   :alt: Final layout of release 1.1 with the ECO's 3,188 new cells marked beside the request queue, east of
+         the logic band near the ls_ pins
+
+The picture (``make eco1-picture``, run t2) marks the cells that the ECO added over release 1.0's cell
+density: the new ring entries, the head's select and the repair buffers sit beside the request queue at the
+east edge, where the swept select logic of the shifting queue stood.
 
 The change
-----------
+~~~~~~~~~~
+
+The RTL change is ``eco/rtl.patch`` (77 lines in, 45 out, in three files). The package sets
+``LS_QUEUE`` = 5 and the collector's credit count grows to three bits with a reset value of five, as in the
+first attempt. In the load-store port, entry 0 of the queue is a head register that drives ``ls_req_*``, and
+entries 1 to 4 form a ring with a read and a write pointer. A row from the collector's port register goes
+straight into the head when the head is empty, or when the head's row leaves in the same cycle and the ring
+is empty; otherwise it is written into the ring entry under the write pointer. When the head's row is taken,
+the head loads the ring's oldest row. The ring entries have no select logic: each is clocked, through its own
+gate, only in a cycle in which a row may be written into it, and takes the port register's row. The
+specification gives the rules (section Memory and branch port) and why the outputs leave the head register
+rather than a select over the entries: a five-way select behind the read pointer would add its depth and the
+pointer's fanout to the clock-to-output time, of which 570 ps are left inside the block.
+
+``scripts/port_cone.py`` counts what an input reaches in a netlist. In the netlist synthesized from each
+release's RTL with the same settings:
+
+.. list-table:: What ``ls_req_ready`` reaches (synthesized netlist)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Queue
+     - Flops
+     - Most gates to a flop
+     - Clock-gate enables
+   * - Release 1.0, shifting, three entries
+     - 814
+     - 6
+     - 0
+   * - First attempt, shifting, five entries
+     - 1,356
+     - not counted
+     - 0
+   * - Second attempt, head and ring
+     - 280 (head 270, five valid bits, two pointers, credit)
+     - 5
+     - 0
+
+Review and bench
+~~~~~~~~~~~~~~~~
+
+The change was reviewed from the requirements, the plan and the change by a reviewer with no part in it,
+who worked the ring's limits cycle by cycle and then ran the port alone in a random simulation against a
+reference queue (eight seeds of 500,000 cycles, and a four-state run). Wrap, full and empty with the busy
+check, a push and a pop in one cycle, back-pressure, a core reset with rows in the ring, the clock gates, the
+outputs after reset and the credit loop all held. The review table records the findings as E6 to E8: the
+bench's held-row part left ring entry 3 out of every completion it checked (E6), the pointers wrapped by
+overflow whatever ``LS_QUEUE`` said (E7, fixed in the RTL; the standalone simulation passes at ``LS_QUEUE`` 4
+to 7), and documents still described the first attempt (E8).
+
+The bench change stays ``eco/tb.patch``. ``hazards_rate`` keeps its request-rate and held-row parts and adds a
+ring part, which follows the queue from the specification's credit loop and checks ``ls_req_valid`` in every
+cycle and every row's fields: long bursts through many pointer wraps at every fill level, five warps with a
+lone row each held with their EXITs waiting in four rounds that move every row over every ring entry (E6), a
+row arriving as the head's row leaves at every fill level, ``ls_req_ready`` low for 1, 2, 3, 5 and 9 cycles at
+several fill levels and a seeded random stretch, and core resets with the queue full and with three rows
+held. Every run now checks that the request control fields are 0 from reset. Each new check failed on a broken
+copy of the RTL (a row dropped on wrap, a ring entry left out of the busy check, a credit lost after a long
+hold, ring pointers or valid bits or head fields not reset), and the reviewer's copy without ring entry 3 in
+the busy check fails ``hazards_rate`` at cycle 8,959. The bench prints ``FIGURE ls_cycles_per_row 1.000`` and
+gives 9.598 cycles per warp instruction; the 12 runs take 11.4 s. Mutants drawn from the two changed modules
+alone (a scratch configuration, not kept) are caught 27 of 30 and 19 of 20 in control logic, and the four
+survivors, which change no output, are listed in the bench README. The released bench still passes 12 of 12
+on the released RTL.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+``scripts/eco_patch.py`` compares release 1.0's final netlist with the netlist synthesized from the patched
+RTL, as in the first attempt, with two additions. The ring entries 1 and 2 lost their load-enable muxes, so
+synthesis names their 540 flops with another type suffix (``$_DFF_P_`` for ``$_DFFE_PP_``); the patch keeps
+them under the layout's names. And the change drops three registers (the shifting queue's clock-open bits),
+which the ECO stage removes and takes out of their scan chains.
+
+.. list-table:: Patch
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - First attempt
+     - Second attempt
+   * - Registers, clock-gate enables and macro inputs whose function changed
+     - 465
+     - 1,008
+   * - New registers
+     - 545
+     - 548 (entries 3 and 4, two valid bits, four pointer bits, the head's open bit, the credit count's third bit)
+   * - Registers removed
+     - 0
+     - 3
+   * - New clock gates (entries 3 and 4)
+     - 2
+     - 2
+   * - Gates copied from the new netlist
+     - 2,250
+     - 1,747
+   * - Gates of release 1.0 swept as dead
+     - 812
+     - 2,656
+
+More sinks change than in the first attempt, because entries 0 to 2 all get new inputs (the head a new
+select, entries 1 and 2 the port register's row), but the shifting queue's select logic is swept, so the
+patch removes more cells than it adds.
+
+Layout
+~~~~~~
+
+The ECO stage (``flow/eco1.tcl``) runs on release 1.0's final database with every released cell locked, as
+in the first attempt. Its log (run t2):
+
+.. code-block:: text
+
+   eco: 2297 cells added, 2659 removed (3 of them registers), 2661 nets emptied
+   eco: 2297 new cells legalized, mean move 2.81 um, largest 19.39 um
+   eco: clock gate u_lsu_port.g_request\[3\].u_entry_gate.u_icg drives 270 flops
+   eco: clock gate u_lsu_port.g_request\[4\].u_entry_gate.u_icg drives 270 flops
+   eco: clock tap: released flops at 346.5 ps, new gates' flops 114.2 ps after their gates, 5 nets up the tree
+   eco: clock tap on clknet_3_1__f__012547_: new flops at 335.6 ps, -10.9 ps from the released ones
+   eco: clock tap: slew clkbuf_eco1_net_tap/Y ^ 9.2:10.6 v 8.9:10.0
+   eco: 550 new scan enables on 32 buffers of the scan_en tree
+   eco: repair added 740 cells
+   eco: patch: 5351 nets routed again
+   eco: round 1: extracted, worst setup 88.9 ps, worst hold 12.4 ps, 3 slew or load violations
+   eco: round 1: repair added 79 cells
+   eco: round 2: extracted, worst setup 88.9 ps, worst hold 12.4 ps, 0 slew or load violations
+
+The swept select logic leaves room beside the queue, so the new cells moved 2.8 um on the mean (14.4 um in
+the first attempt) and repair added 740 cells on global routes (2,850). The clock of the new entries is what
+the first attempt got wrong, and it is now placed by timing. The two new gates first hang where entry 2's
+gate does, and the tree builder gives each a tree below it. The stage then times the layout on estimated
+wires at SS: the released entries' flops are clocked at 346.5 ps on the mean, and the new gates' flops 114.2
+ps after their gates. One new clock buffer takes both gates, and goes on the net up the port's tree (below
+the port's gate) whose arrival, with the buffer and the gates' own latency, comes nearest the released mean.
+The first net tried clocks the new flops 10.9 ps before the mean, and none better exists. The buffer drives
+only the two gates, so no clock net carries three gates as the first attempt's leaf did. The other new flops
+(valid bits, pointers, the head's open bit) hang on the nearest leaf of the port's tree that clocks flops; a
+first run (t1) took the nearest leaf of any kind, which fed clock gates and came 86 ps early, and the clock
+check failed on three of them (``queue_valid[4]`` at 249.9 ps against a mean of 336.3 ps at SS).
+
+Worst setup paths of the queue at SS on the extracted views (``make eco1-queue-paths``,
+``scripts/queue_paths.tcl``), against release 1.0's layout read by the same script:
+
+.. list-table:: Request-queue paths at SS, ``func`` (slack in ps)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Path
+     - Release 1.0
+     - Release 1.1
+     - Worst path of release 1.1
+   * - From ``ls_req_ready``
+     - 114.7
+     - 85.1
+     - into head bit 240
+   * - Into the head (entry 0)
+     - 121.6
+     - 85.1
+     - from ``ls_req_ready``
+   * - Into ring entries 1 to 4
+     - 114.7 to 141.6 (entries 1, 2)
+     - 606.2 to 613.3
+     - from the collector's address word register
+   * - To the ``ls_req_*`` outputs
+     - 242.8
+     - 145.3
+     - head bit 264 to ``ls_req_warp[1]``
+
+The path from ``ls_req_ready`` runs through the input's buffers, the new valid and select terms, the repair
+buffers that fan them out to the 270 head flops, and the head's select (12 cells after the input, 367 ps).
+The outputs lost about 100 ps: the head's flops and the inverters after them now also drive the ECO's new
+select and busy-check gates, which load them more than release 1.0's did (``held[264]`` to ``QN`` 118 ps
+against 90, the inverter 113 ps against 53). They keep 145 ps against the load-store unit's budget.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-1.1 SIGNOFF_ARGS=--record`` on this layout (run t2) ended in SIGNOFF PASS: 31 checks pass,
+antenna and levels have nothing to judge, and the figures went to ``runs/signoff.csv``. The clock check, the
+one the first attempt missed, reads:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1960 s
+   port_skew/func/SS/clk : 0.014439 ns (at most 0.0625), u_lsu_port.ring_read[0]$_DFFE_PP_/CLK at 0.3507, mean 0.3363; 0 of 642 port registers over
+   slew/func/TT : 29.694 ps (at most 60), u_lsu_port.ring_read[0]$_DFFE_PP_/CLK; 0 of 11993 pins over
+   PASS  goals        5 of 5 items passed, 0 s
+   bench_ls_cycles_per_row : 1 (at most 1)
+   bench_cycles_per_instruction : 9.598 (at most 9.656)
+   SIGNOFF PASS ossa_simt_eco1: 31 passed; not applicable: antenna, levels, record
+
+The frozen check holds ports, pins, pin order, outline, the placement of every released cell and the released
+clock tree to release 1.0's final DEF. Its except list (``signoff/ossa_simt_eco1_frozen.toml``, written by
+``make eco1-frozen`` from the patch) names the 2,656 swept gates, the 3 removed registers, the 548 new
+registers, the two new clock gates, and their tap buffer and trees. Nothing else changed:
+
+.. list-table:: Cells and nets touched (frozen check)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - First attempt (s3)
+     - Second attempt (t2)
+   * - Cells added (patch, clock tap and trees, scan enables, repair)
+     - 5,814
+     - 3,188
+   * - Cells removed
+     - 812
+     - 2,659
+   * - Released cells resized or moved
+     - 0 and 0
+     - 0 and 0
+   * - Nets routed again
+     - 12,771
+     - 8,940
+
+.. list-table:: Release 1.0 (run 7) against both attempts, sign-off figures
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0
+     - First attempt (s3)
+     - Second attempt (t2)
+   * - Setup at SS, ``func``
+     - +115.0 ps
+     - +8.3 ps
+     - +96.5 ps
+   * - Hold at FF
+     - +12.4 ps
+     - +12.4 ps
+     - +12.4 ps
+   * - ``clk`` insertion delay and skew at SS
+     - 333.6 ps, 23.0 ps
+     - 344.8 ps, 144.3 ps
+     - 334.8 ps, 25.9 ps
+   * - Port skew at SS (limit 62.5 ps)
+     - within the limit
+     - 124.4 ps
+     - 14.4 ps
+   * - Largest clock slew at TT (limit 60 ps)
+     - within the limit
+     - 79.1 ps
+     - 29.7 ps
+   * - Cell area
+     - 9,937 um2
+     - 10,548 um2
+     - 10,140 um2
+   * - Wire
+     - 601,714 um
+     - 740,423 um
+     - 668,884 um
+   * - Power (sign-off workload), static drop
+     - 48.07 mW, 2.35%
+     - 48.26 mW, 2.36%
+     - 47.97 mW, 2.35%
+   * - ``ls_cycles_per_row``, cycles per warp instruction
+     - 1.571 (release 1.1 bench), 9.656
+     - 1.000, 9.598
+     - 1.000, 9.598
+
+The insertion delay and skew come from ``make eco1-clock-report`` on the final layout's extracted wires
+(``build/eco1/final/clock_report.txt``): the new entries' flops are clocked at 334.2 and 329.8 ps on the
+mean at SS, beside 331.2 to 339.9 ps for the released entries.
+
+The project's own checks pass on the layout of run t2, run by ``make signoff-1.1`` with release 1.1's
+sources and bench: the 148 floorplan and scan targets, with the 16 chains on ``clk`` at 738 and 739 flops; a
+pattern of 803 bits through all 17 chains of the final netlist with ``scan_en`` high; 99.62% of flops gated;
+4.30% SLVT; no control output unknown in the four-state run. The power ratios on the final netlist with the
+typical-corner parasitics are 0.064 idle and 0.388 and 0.350 partial (limits 0.15 and 0.45), with 9.50 mW of
+standard-cell power in the workload.
+
+Global routing of the changed nets ended with 176 tracks over the adjusted capacity on 168 gcell edges, all
+of which had free tracks, and detailed routing ended clean in one call. The DRC of the sign-off command ran on
+85 of the die's 425 windows, as it samples them.
+
+Runs of the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - What ran
+     - Result and cause
+   * - t1
+     - The new RTL patch, the netlist patch with renamed and removed registers, the clock tap, ECO and
+       ``make signoff-1.1``.
+     - Setup +84.0 ps, hold +10.7 ps, clock slew 29.6 ps at TT. SIGNOFF FAIL on ``clocks``: three new port
+       registers of ``ls_req_ready`` on a leaf that feeds clock gates, 86 ps early; ``rebuilt`` and
+       ``record`` failed on the first attempt's views and figures, as expected.
+   * - t2
+     - New flops of a released gate hang on flop leaves only; views rebuilt and committed.
+     - SIGNOFF PASS, 31 checks; figures recorded.
+
+First attempt: a shifting queue of five
+---------------------------------------
+
+The first attempt is kept here as it was recorded. It was stopped after runs s3, c1 and c2, and its
+conclusion (a change that takes ``ls_req_ready`` off the new entries) led to the second attempt.
+
+The change
+~~~~~~~~~~
 
 The RTL change is ``eco/rtl.patch``: 28 lines in, 25 out, in three files. The package gets the queue depth
 (``LS_QUEUE`` = 5), the load-store port's queue, its valid and clock-open bits and its busy check run over
@@ -31,7 +346,7 @@ that kept every other module free of mutants, not kept in the repository) caught
 control logic; the five survivors change no output and are listed with their reasons in the bench README. The sign-off command's own draw over all modules caught 30 of 30 and 19 of 20.
 
 Netlist patch
--------------
+~~~~~~~~~~~~~
 
 ``scripts/eco_patch.py`` compares release 1.0's final netlist with the netlist synthesized from the patched RTL
 with release 1.0's synthesis settings, net by net on random patterns, and copies the new logic of every changed
@@ -55,7 +370,7 @@ register back to the nearest nets that the layout already has.
      - 812
 
 Layout
-------
+~~~~~~
 
 The ECO stage (``flow/eco1.tcl``) runs on release 1.0's final database with every released cell locked and
 untouchable. Its log of the best layout (run s3):
@@ -107,7 +422,7 @@ their nets excepted (``signoff/ossa_simt_eco1_frozen.toml``, written by ``make e
      - 12,771
 
 Timing and the open clock check
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Release 1.0 (run 7) against the ECO (run s3), sign-off figures
    :header-rows: 1
@@ -156,7 +471,7 @@ registers behind the ``ls_*`` inputs are 124 ps late. The same leaf, which now f
 slew of 79 ps at TT.
 
 Trials
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +522,7 @@ Trials
      - Setup -41.1 ps once extracted, before repair.
 
 Outcome
--------
+~~~~~~~
 
 With the released cells where they are, the new entries' select logic closes setup from ``ls_req_ready`` only
 when their clock comes late, and the clock check then fails. The cause is the depth of the new entries'

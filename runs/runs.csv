@@ -39,3 +39,5 @@ eco1-c1,2026-12-20 working tree,last-violations stage: three rounds left setup o
 eco1-c2,2026-12-20 working tree,ECO stage routed (extracted),-0.041,-3.510,0.012,,0,
 eco1-s3o,fae1684 2026-12-20,sign-off (full) with --record and the clock miss pending: SIGNOFF OPEN,0.008,0.000,0.012,0,0,10548
 run-10,1a31511 clean clone 2026-12-20,make signoff: release 1.0 part (full) PASS; release 1.1 part not finished,0.115,0.000,0.012,0,0,9937
+eco1-t1,fd03646 2026-12-20,sign-off (full) FAIL: clocks (port skew 86.4 ps; three new flops on a gate-feeding leaf) rebuilt record,0.084,0.000,0.011,0,0,10138
+eco1-t2,9d07841 2026-12-20,sign-off (full) PASS with --record; own checks pass,0.097,0.000,0.012,0,0,10140

@@ -217,6 +217,8 @@ def main():
                                                            "platforms", "asap7"))
     parser.add_argument("--stack-macro", default="fakeregfile_64x64")
     parser.add_argument("--width", type=int, default=560, help="picture width in pixels")
+    parser.add_argument("--changed-from", help="an earlier DEF of the same block: cells that it lacks are marked, "
+                                               "as an ECO's new cells")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -251,6 +253,19 @@ def main():
             centre = (x / scale + width / 2, y / scale + height / 2)
             bins[(int((centre[0] - core[0]) // BIN), int((centre[1] - core[1]) // BIN))] += width * height
         macros = macro_places(design, masters)
+        added = []
+        if options.changed_from:
+            if not Path(options.changed_from).is_file():
+                raise PictureError("missing input %s" % options.changed_from)
+            before = {component[0] for component in read_def(options.changed_from)["components"]}
+            for name, master, x, y, orient in design["components"]:
+                cell = masters.get(master)
+                if name in before or cell is None or PHYSICAL.match(master) or "SPACER" in cell["class"]:
+                    continue
+                added.append(placed_box(x / scale, y / scale, cell["width"], cell["height"], orient,
+                                        (0, 0, cell["width"], cell["height"])))
+            if not added:
+                raise PictureError("%s adds no cell to %s" % (options.def_file, options.changed_from))
         if missing:
             raise PictureError("no LEF for %s" % ", ".join(sorted(missing)[:5]))
         if not macros:
@@ -278,6 +293,7 @@ def main():
     register_layer = layer("#9db4e0", "#2b4a8a", 0, 1)
     stack_layer = layer("#f0b060", "#8a5412", 0, 1)
     macro_pin_layer = layer("#202020", "#202020", 0, 0)
+    added_layer = layer("#d01c8b", "#d01c8b", 0, 0)
     keepout_layer = layer("#d03030", "#d03030", 5, 2)
     pin_layers = [layer(pin_colour, pin_colour, 0, 0) for _, _, pin_colour in INTERFACES]
     other_pin_layer = layer(OTHER_PIN, OTHER_PIN, 0, 0)
@@ -304,6 +320,9 @@ def main():
                   "south": (x1, y1, x2, y1 + strip), "north": (x1, y2 - strip, x2, y2)}
         if edge:
             macro_pin_layer.insert(db.DBox(*strips[edge]))
+
+    for box in added:
+        added_layer.insert(db.DBox(*box))
 
     keepouts = [[value / scale for value in rect] for kind, soft, rect in design["blockages"]
                 if kind == "placement" and not soft]
@@ -332,6 +351,8 @@ def main():
     swatch = 5.0
     items = [("cells (density)", DENSITY_COLOURS[2], 0), ("register macros", "#9db4e0", 0),
              ("stack macro", "#f0b060", 0), ("keep-out", "#d03030", 5), ("macro pin edge", "#202020", 0)]
+    if added:
+        items.append(("new cells (ECO)", "#d01c8b", 0))
     items += [(label, pin_colour, 0) for label, _, pin_colour in INTERFACES]
     columns = 3
     column_width = die_width / columns
@@ -378,8 +399,8 @@ def main():
     if not output.is_file() or output.stat().st_size == 0:
         print("floorplan_picture: FAIL: no picture written")
         return 1
-    print("floorplan_picture: %s, %d x %d px, %d macros, %d keep-out areas, %d pins" % (
-        output, options.width, height, len(macros), len(keepouts), len(design["pins"])))
+    print("floorplan_picture: %s, %d x %d px, %d macros, %d keep-out areas, %d pins, %d new cells marked" % (
+        output, options.width, height, len(macros), len(keepouts), len(design["pins"]), len(added)))
     return 0
 
 
