@@ -297,27 +297,27 @@ Release 1.1
 -----------
 
 Release 1.1 is an ECO on release 1.0's layout: the load-store port's request queue grows from three entries to
-five, so that the block sends a LD or ST row every cycle while ``ls_req_ready`` is high (Ossa-SIMT
-specification, section on the memory and branch port). It is not signed off: its clock check is open (run
-record Release 1.1), so its views are not a hand-off, and the chip should keep release 1.0's. What follows says
-what release 1.1 changes at the block's boundary, for planning. ``make eco1-views`` builds its views under
+five, as a head register with a ring of four entries behind it, so that the block sends a LD or ST row every
+cycle while ``ls_req_ready`` is high (Ossa-SIMT specification, section Memory and branch port). It is signed
+off (run record Release 1.1, run t2) and its views are a hand-off: ``make eco1-views`` builds them under
 ``build/eco1/views``, and the committed LEF, Liberty and SDC files stand beside release 1.0's in
-``views/eco1``. The figures below are read from those views, from ``build/eco1/final/clock_report.txt`` and
-from the power runs of ``make eco1-power``, on the layout of run s3.
+``views/eco1``. The figures below are read from those views, from ``build/eco1/final/clock_report.txt``
+(``make eco1-clock-report``) and from the power runs of ``make signoff-1.1``, on the layout of run t2.
 
 What stays as it was: the outline, every pin's shape, layer and place, the pin order on each edge, the power
-grid and its feed points, the keep-out, the macros, the clock pins and the reset sequence. The sign-off
-command's frozen check holds the ports, pins, pin order, outline, placement of every released cell and the
-released clock tree to release 1.0's final database. The rules for the neighbours are unchanged; only the
-request rate at the load-store port rises.
+grid and its feed points, the keep-out, the macros, the clock pins and the reset sequence. The LEF is the same
+file as release 1.0's. The sign-off command's frozen check holds the ports, pins, pin order, outline,
+placement of every released cell and the released clock tree to release 1.0's final database. The rules for
+the neighbours are unchanged; only the request rate at the load-store port rises.
 
 What changes for the chip:
 
-.. list-table:: Port timing at SS and FF that moved by more than 10 ps (Liberty models, 20 ps transitions)
+.. list-table:: Port timing that moved by more than 10 ps (Liberty models, 20 ps transitions, outputs at the
+                specification's load; the largest value of each group)
    :header-rows: 1
-   :widths: 24 24 13 13 13 13
+   :widths: 24 20 14 14 14 14
 
-   * - Pin
+   * - Pins
      - Arc
      - 1.0 SS
      - 1.1 SS
@@ -325,44 +325,52 @@ What changes for the chip:
      - 1.1 FF
    * - ``ls_req_ready``
      - setup to ``clk``
-     - 94 ps
-     - 189 ps
-     - 49 ps
-     - 124 ps
+     - 92 ps
+     - 112 ps
+     - 48 ps
+     - 53 ps
    * - ``ls_req_ready``
      - hold to ``clk``
-     - 205 ps
-     - 216 ps
-     - 126 ps
-     - 134 ps
-   * - ``ls_req_warp``
+     - 209 ps
+     - 197 ps
+     - 129 ps
+     - 125 ps
+   * - ``ls_req_*`` outputs
      - ``clk`` to output
-     - 648 ps
-     - 768 ps
-     - 355 ps
-     - 410 ps
+     - 555 ps
+     - 649 ps
+     - 314 ps
+     - 359 ps
    * - ``ls_ret_ready``
      - ``clk`` to output
-     - 651 ps
-     - 670 ps
-     - 356 ps
-     - 365 ps
+     - 558 ps
+     - 581 ps
+     - 314 ps
+     - 326 ps
+   * - ``fe_*`` outputs
+     - ``clk`` to output
+     - 637 ps
+     - 650 ps
+     - 348 ps
+     - 354 ps
 
-``ls_req_ready`` now steers 1,356 flops of the request queue instead of 814, and needs about 95 ps more setup at
-SS. The load-store unit's side of the 680 ps budget is unchanged: the block still meets it inside, with the
-slack given in the run record of release 1.1. Every other ``ls_*`` arc moved by less than 10 ps, and the
-``fe_*`` and ring arcs by less than that.
+``ls_req_ready`` now steers the head register, the ring's valid bits and read pointer and the credit: 280
+flops where release 1.0's shifting queue had 814. It needs 20 ps more setup at SS because the head's new
+select sits behind it. The ``ls_req_*`` outputs still leave the head register's flops, but the ECO's new gates
+load those flops and the inverters after them, so the slowest output (``ls_req_warp``) leaves 94 ps later at
+SS. The sign-off run still finds 199 ps of slack at the outputs against the 680 ps that the load-store unit
+takes. A few released nets near the queue were routed again around the new cells, which moved some ``fe_*``
+and ``ls_ret_ready`` arcs by 10 to 25 ps; the largest of each group is in the table.
 
-The 545 new flops join the scan chains. The 16 chains on ``clk`` hold 738 or 739 flops (704 or 705 in release
-1.0), and the chain on ``ring_clk`` 177 as before, so a full shift of the block takes 739 cycles. Each flop
-inverts, so chains 0 to 7 (739 flops) return their pattern inverted and chains 8 to 15 (738) as it went in;
-in release 1.0 chains 0 to 6 had 705 flops.
+The 548 new flops, less the three that the change removes, join the scan chains. The 16 chains on ``clk``
+hold 738 or 739 flops (704 or 705 in release 1.0), and the chain on ``ring_clk`` 177 as before, so a full
+shift of the block takes 739 cycles. Each flop inverts, so chains 0 to 7 (739 flops) return their pattern
+inverted and chains 8 to 15 (738) as it went in; in release 1.0 chains 0 to 6 had 705 flops.
 
-The clock tree below ``clk`` keeps its root and trunk, and the two new clock gates of entries 3 and 4 hang
-on the leaf that feeds entry 2's gate, with trees of their own below. Their flops are clocked later than the
-rest, so the insertion delay at SS is 343.9 ps with a spread of 145 ps (333.6 ps and 23 ps in release 1.0),
-and 200.1 ps with 105 ps at FF. This spread is what the open clock check finds. The Liberty models carry the
-new figures. ``ring_clk`` is unchanged.
+The clock tree below ``clk`` keeps its root and trunk. The two new clock gates of the ring's entries 3 and 4
+hang on a buffer of their own on a net of the port's tree chosen for their arrival, with trees of their own
+below. The insertion delay at SS is 334.8 ps with a spread of 25.9 ps (333.6 ps and 23.0 ps in release 1.0),
+and the largest clock slew at TT 30.7 ps. The Liberty models carry the new figures. ``ring_clk`` is unchanged.
 
 Power is measured as for release 1.0, on release 1.1's netlist with its bench:
 
@@ -375,23 +383,23 @@ Power is measured as for release 1.0, on release 1.1's netlist with its bench:
      - Release 1.1
    * - Standard cells, workload run
      - 9.57 mW
-     - 9.80 mW
+     - 9.50 mW
    * - Idle over workload (limit 0.15)
      - 0.062
      - 0.064
    * - Partial load over workload, masks 0x0000FFFF and 0x55555555 (limit 0.45)
      - 0.381, 0.345
-     - 0.383, 0.347
+     - 0.388, 0.350
    * - Sign-off power check, workload run with the macros' placeholder figures
      - 48.07 mW
-     - 48.26 mW
+     - 47.97 mW
    * - Static drop, worst rail
      - 2.35%
-     - 2.36%
+     - 2.35%
 
-The new entries add 0.23 mW to the workload's standard-cell power, about 2%, from their flops, their clock
-trees and the hold cells in front of them. They are clocked only while a row is on its way, so idle power
-hardly moves.
+The ring entries are clocked only when a row is written into them, where release 1.0 clocked every entry
+behind a held row, so the workload's standard-cell power does not rise with the deeper queue. Idle power
+hardly moves, since the queue's gates stay closed with no row on its way.
 
 Estimates
 ---------
