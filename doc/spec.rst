@@ -376,8 +376,9 @@ row inside the ring. Release 1.0's queue of three entries shifted its rows towar
 
 The outputs leave the head register and not a select over the entries. The load-store unit takes 680 ps of
 the cycle after ``ls_req_*``, which leaves 570 ps inside the block, and release 1.0 already used most of it
-(``ls_req_warp`` at 648 ps from the clock's source at SS, including the clock tree). A five-way select behind
-the read pointer would add its depth and the pointer's fanout to every output bit.
+(the slowest ``ls_req_*`` output at 555 ps from the clock pin at SS in release 1.0's timing model, the
+clock tree included). A five-way select behind the read pointer would add its depth and the pointer's fanout
+to every output bit.
 
 Register banks
 ~~~~~~~~~~~~~~
