@@ -375,10 +375,10 @@ then decides only the head's next row, the read pointer, the valid bits and the 
 row inside the ring. Release 1.0's queue of three entries shifted its rows towards the head on every pop.
 
 The outputs leave the head register and not a select over the entries. The load-store unit takes 680 ps of
-the cycle after ``ls_req_*``, which leaves 570 ps inside the block, and release 1.0 already used most of it
-(the slowest ``ls_req_*`` output at 555 ps from the clock pin at SS in release 1.0's timing model, the
-clock tree included). A five-way select behind the read pointer would add its depth and the pointer's fanout
-to every output bit.
+the cycle after ``ls_req_*``, and in release 1.0 the outputs met that budget with 243 ps to spare at SS, with
+only the head flop and the output buffers on the way. A five-way select behind the read pointer would add its
+depth and the pointer's fanout of 270 select inputs to every output bit, while the head register already
+keeps ``ls_req_ready`` off the ring.
 
 Register banks
 ~~~~~~~~~~~~~~
