@@ -38,7 +38,7 @@ the head loads the ring's oldest row. The ring entries have no select logic: eac
 gate, only in a cycle in which a row may be written into it, and takes the port register's row. The
 specification gives the rules (section Memory and branch port) and why the outputs leave the head register
 rather than a select over the entries: a five-way select behind the read pointer would add its depth and the
-pointer's fanout to the clock-to-output time, of which 570 ps are left inside the block.
+pointer's fanout to the clock-to-output time, where release 1.0 had 243 ps to spare at SS.
 
 ``scripts/port_cone.py`` counts what an input reaches in a netlist. In the netlist synthesized from each
 release's RTL with the same settings:
