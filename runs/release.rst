@@ -166,14 +166,72 @@ covers ``shift``. No silicon or chip-level timing exists yet.
 Release 1.1
 -----------
 
-Release 1.1 is not signed off (run record Release 1.1): its sign-off run on the best layout ends with the clock
-check open, which ``signoff/pending`` lists, so neither a release run nor a clean-clone run was made for it.
+Release 1.1 is commit 6912431: the ECO of the second attempt (run record Release 1.1), its layout signed off
+in run t2, its figures recorded in ``runs/signoff.csv`` and its views under ``views/eco1``. As for release
+1.0, a release run took every check of the sign-off command on the built layout of the working tree, and a
+clean clone built both releases from RTL with ``make signoff``, following the README alone.
 
-A clean clone of commit 1a31511, which holds release 1.1's flow and the restructured view and sign-off targets
-of the Makefile, ran ``make signoff`` after the README (run 10). Its release 1.0 part rebuilt the block from RTL
-and ended in SIGNOFF PASS, 31 checks, with the record 25 of 25 within 2%, and the project's own checks passed
-(148 floorplan and scan targets, gating, SLVT, power ratios, a pattern through all 17 chains, four-state), so
-release 1.0 still builds and signs off as it did. Its release 1.1 part then made the same netlist patch and the
-same ECO stage as the working tree (465 changed sinks, 2,850 repair cells, 7,313 nets routed again) and was
-still routing when this record was written; its verdict is not recorded here.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 12 38
 
+   * - Run
+     - Command
+     - Time
+     - Verdict
+   * - t2
+     - ``make signoff-1.1 SIGNOFF_ARGS=--record`` in the working tree, from the built ECO layout
+     - 1,961 s (sign-off command)
+     - SIGNOFF PASS, 31 checks; record not compared (written). Own checks: 148 floorplan and scan targets,
+       gating, SLVT, power ratios, scan shift and four-state all pass.
+   * - t2r
+     - ``signoff run signoff/ossa_simt_eco1.toml --release``, same layout, working tree at 5e4204a
+     - 4,545 s
+     - SIGNOFF PASS, 32 checks: record 26 of 26, faults 8 of 8 (the release-only fault among them)
+   * - 11
+     - ``git clone`` of 5e4204a, then ``make signoff``, beside a first try of run t2r and the own checks of
+       run t2
+     - stopped
+     - Not a verdict on the design: with three runs at once the machine ran out of memory, and the kernel
+       killed the first try of run t2r and a tool of the routing check in the clone (exit -9). The clone's
+       release 1.0 part ended in SIGNOFF FAIL on that check alone and was stopped. Run t2r and the clone
+       (run 12, of 6912431, whose flow and sign-off configuration equal 5e4204a's) were started again, two
+       at a time.
+   * - 12
+     - ``git clone`` of 6912431, then ``make signoff`` with an empty home: both releases from RTL, layout to
+       GDS and views, the sign-off command and the own checks
+     - 8,371 s
+     - Release 1.0 part SIGNOFF PASS, 30 checks (lock not applicable outside the project's home), record 25 of
+       25; release 1.1 part SIGNOFF PASS, 31 checks (lock likewise), record 26 of 26. Own checks pass in both
+       parts.
+
+Run t2r shared the machine with run 12 for half of its time and ran the release-only faults, which is why it
+took longer than run t2. Its figures equal those recorded by run t2.
+
+In run 12 the release 1.0 part took 3,774 s: synthesis to GDS in 5 minutes, the views, the sign-off command
+until 2,385 s, then the own checks. The release 1.1 part took the other 4,597 s: the patched sources,
+synthesis, the netlist patch and the ECO stages to GDS in 283 s, the views by 379 s, the sign-off command until 2,433 s,
+then the own checks. The clone's release 1.1 layout (``final.def``) and netlist patch are byte for byte those
+of the working tree, and its figures equal run t2's (setup +96.5 ps, hold +12.4 ps, 10,140 um2, 668,884 um,
+47.97 mW); its release 1.0 figures equal run 7's, the power ratios included (0.062, 0.381, 0.345), and its
+release 1.1 power ratios equal run t2's (0.064, 0.388, 0.350).
+
+``make eco1-views-check eco1-views-timing`` read release 1.1's views back, one mode or mode and corner a
+session (``build/eco1/views/readback.log``, ``timing.log``):
+
+.. code-block:: text
+
+   timer func: READBACK PASS: build/eco1/views
+   timer shift: READBACK PASS: build/eco1/views
+   layout func: READBACK PASS: build/eco1/views
+   layout shift: READBACK PASS: build/eco1/views
+   func ss: readback: SDC func at ss: worst setup slack 102.2 ps, worst hold slack 31.7 ps
+   func ff: readback: SDC func at ff: worst setup slack 292.3 ps, worst hold slack 12.4 ps
+   shift ss: readback: SDC shift at ss: worst setup slack 805.5 ps, worst hold slack 31.7 ps
+   shift ff: readback: SDC shift at ff: worst setup slack 999.2 ps, worst hold slack 12.4 ps
+
+Every mode and corner has 0 unconstrained endpoints. The open timer reads setup 5.7 ps better than the
+sign-off command at SS, on the same SPEF.
+
+``make ci`` on a clean clone of c55a79e (``.ci/run`` with an empty home) passed 10 steps and failed none in
+11 minutes 47 seconds, beside run 12.

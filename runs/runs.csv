@@ -41,3 +41,6 @@ eco1-s3o,fae1684 2026-12-20,sign-off (full) with --record and the clock miss pen
 run-10,1a31511 clean clone 2026-12-20,make signoff: release 1.0 part (full) PASS; release 1.1 part not finished,0.115,0.000,0.012,0,0,9937
 eco1-t1,fd03646 2026-12-20,sign-off (full) FAIL: clocks (port skew 86.4 ps; three new flops on a gate-feeding leaf) rebuilt record,0.084,0.000,0.011,0,0,10138
 eco1-t2,9d07841 2026-12-20,sign-off (full) PASS with --record; own checks pass,0.097,0.000,0.012,0,0,10140
+eco1-t2r,5e4204a 2026-12-20,release run (full with faults) PASS,0.097,0.000,0.012,0,0,10140
+run-11,5e4204a clean clone 2026-12-20,make signoff stopped: out of memory killed a routing-check tool (release 1.0 part FAIL: routing rules),,,,,,
+run-12,6912431 clean clone 2026-12-20,make signoff: release 1.0 part (full) PASS; release 1.1 part (full) PASS (its figures),0.097,0.000,0.012,0,0,10140
