@@ -184,7 +184,7 @@ kinds of clock gate, the outputs after reset and the credit loop all hold. Its f
      - The pointer width follows the ring's size and each pointer wraps at its last entry. The standalone
        random simulation passes with ``LS_QUEUE`` at 4, 5, 6 and 7; the collector's three-bit credit count
        holds up to seven.
-     - the review's standalone simulation (not part of the bench)
+     - the review's standalone simulation of the port (not part of the bench and not kept in the repository)
    * - E8
      - The review table, the integration notes, the release notes, the README and the bench's list of
        surviving mutants still described the first attempt's shifting queue.

@@ -67,8 +67,8 @@ release's RTL with the same settings:
 Review and bench
 ~~~~~~~~~~~~~~~~
 
-The change was reviewed from the requirements, the plan and the change by a reviewer with no part in it,
-who worked the ring's limits cycle by cycle and then ran the port alone in a random simulation against a
+The change was reviewed from the requirements, the plan and the change, apart from its design. The review
+worked the ring's limits cycle by cycle and then ran the port alone in a random simulation against a
 reference queue (eight seeds of 500,000 cycles, and a four-state run). Wrap, full and empty with the busy
 check, a push and a pop in one cycle, back-pressure, a core reset with rows in the ring, the clock gates, the
 outputs after reset and the credit loop all held. The review table records the findings as E6 to E8: the
@@ -84,7 +84,7 @@ row arriving as the head's row leaves at every fill level, ``ls_req_ready`` low 
 several fill levels and a seeded random stretch, and core resets with the queue full and with three rows
 held. Every run now checks that the request control fields are 0 from reset. Each new check failed on a broken
 copy of the RTL (a row dropped on wrap, a ring entry left out of the busy check, a credit lost after a long
-hold, ring pointers or valid bits or head fields not reset), and the reviewer's copy without ring entry 3 in
+hold, ring pointers or valid bits or head fields not reset), and the review's copy without ring entry 3 in
 the busy check fails ``hazards_rate`` at cycle 8,959. The bench prints ``FIGURE ls_cycles_per_row 1.000`` and
 gives 9.598 cycles per warp instruction; the 12 runs take 11.4 s. Mutants drawn from the two changed modules
 alone (a scratch configuration, not kept) are caught 27 of 30 and 19 of 20 in control logic, and the four
