@@ -219,15 +219,19 @@ $(eval $(call view_rules,$(FINAL_DIR),$(VIEWS_DIR),$(VIEW_NOTE)))
 
 include scripts/handoff.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # Sign-off from the final layout and views: the command in full, then the project's own checks, which run
 # even when the command fails. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# make signoff signs off release 1.0 and then its ECO, release 1.1, and fails if either does.
+# make signoff signs off release 1.0, then its ECO, release 1.1, then release 1.1's threshold swaps, release
+# 1.2, and fails if any part does. Each part prints its time.
 .PHONY: signoff-1.0 signoff-1.1
 signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; exit $$status
+	status=0; for part in 1.0 1.1 1.2; do start=$$(date +%s); \
+	  $(MAKE) signoff-$$part || status=1; \
+	  echo "make signoff: part $$part took $$(( $$(date +%s) - start )) s"; done; exit $$status
 
 signoff-1.0: final views
 	status=0; $(SIGNOFF) signoff/ossa_simt.toml $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log || status=1; \

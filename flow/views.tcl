@@ -1,6 +1,16 @@
 # Hand-off views of the final layout, one corner a session: SPEF and Liberty, and LEF, netlist and SDC
 
 source [file join [file dirname [info script]] setup.tcl]
+# A layout with other flavours than setup reads (release 1.2's RVT logic) names them in VIEW_EXTRA_VTS.
+set extra_vts [expr {[info exists ::env(VIEW_EXTRA_VTS)] ? $::env(VIEW_EXTRA_VTS) : {}}]
+proc read_extra_vts {corner tag} {
+  foreach vt $::extra_vts {
+    foreach group {AO OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+}
+read_extra_vts [lindex $corners 0] [string toupper [lindex $corners 0]]
 load_design $::env(START_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -102,6 +112,7 @@ if {"sdc" in $views} {
     }
   }
   read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*]
+  read_extra_vts $corner FF
 
   # nearest at the worse of the two corners
   set chosen {}

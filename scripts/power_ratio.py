@@ -25,6 +25,7 @@ ACTIVITY = ROOT / "tools" / "activity.sh"
 POWER_TCL = ROOT / "scripts" / "power.tcl"
 # The specification's figures for the IR-drop budget (W per macro), since the macros have no power model.
 MACRO_ESTIMATES = {"fakeram_256x128": 2.0e-3, "fakeregfile_64x64": 0.5e-3}
+CORNER_NAMES = {"TT": "Typical corner", "SS": "Slow corner", "FF": "Fast corner"}
 
 
 class CheckError(Exception):
@@ -174,7 +175,8 @@ def write_summary(path, options, work, results, verdict):
     estimate = sum(MACRO_ESTIMATES[name] * count for name, count in counts.items())
     lines = [
         "Power of the bench runs on %s%s" % (options.netlist, ", parasitics %s" % options.spef if options.spef else ""),
-        "Typical corner (kit Liberty TT), clock period %g ns, activity over each run's measured window" % work.period_ns,
+        "%s (kit Liberty %s), clock period %g ns, activity over each run's measured window"
+        % (CORNER_NAMES[work.corner], work.corner, work.period_ns),
         "",
         "%-13s %10s %10s %10s %10s %8s %7s  %s" % ("run", "from ns", "to ns", "cells mW", "macros mW", "ratio",
                                                   "limit", "result"),
@@ -235,6 +237,10 @@ def main():
     parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"))
     parser.add_argument("--spef", help="parasitics of the netlist (final netlist only)")
     parser.add_argument("--runs", nargs="+", default=[REFERENCE] + list(LIMITS))
+    parser.add_argument("--measure-only", action="store_true",
+                        help="measure the named runs and judge no ratio (figures at another corner)")
+    parser.add_argument("--corner", default="TT", choices=["TT", "SS", "FF"],
+                        help="corner of the kit's Liberty (the ratios are judged at TT)")
     parser.add_argument("--dut", default="dut", help="instance of the design in the bench")
     parser.add_argument("--jobs", type=int, default=2, help="runs side by side (a simulation takes up to two cores)")
     parser.add_argument("--out", help="work folder (default build/checks/power/FOLDER_NETLIST)")
@@ -266,7 +272,8 @@ def main():
         vts = sorted(set(re.findall(r"_ASAP7_75t_(L|R|SL|SRAM)\b", text)))
         names = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
         # RVT too, for the port drivers that the constraints name
-        work.libraries = liberty.kit_files(vts=sorted({names[vt] for vt in vts} | {"RVT"}))
+        work.libraries = liberty.kit_files(corner=options.corner, vts=sorted({names[vt] for vt in vts} | {"RVT"}))
+        work.corner = options.corner
         models = cell_models.build(liberty.kit_files(macros=()), work / "cells.v")
         write_list(work / "gate.f", [work / "netlist.v", models] + setup.macro_models + setup.bench_files,
                    setup.bench_include_dirs)
@@ -326,14 +333,16 @@ def main():
     if reference <= 0:
         verdict = "FAIL"
     left_out = [name for name in LIMITS if name not in options.runs]
-    if left_out and verdict == "PASS":
+    if options.measure_only:
+        verdict = "MEASURED" if reference > 0 else "FAIL"
+    elif left_out and verdict == "PASS":
         verdict = "INCOMPLETE"
         print("power_ratio: not measured: %s" % ", ".join(left_out))
     (work / "power_ratio.json").write_text(json.dumps(summary, indent=1))
     write_summary(work / "summary.txt", options, work, results, verdict)
-    print("power_ratio: %s: standard-cell power at the typical corner, macros left out%s"
-          % (verdict, ", with parasitics" if options.spef else ", without parasitics (estimate)"))
-    return 0 if verdict == "PASS" else 1
+    print("power_ratio: %s: standard-cell power at the %s, macros left out%s"
+          % (verdict, CORNER_NAMES[options.corner].lower(), ", with parasitics" if options.spef else ", without parasitics (estimate)"))
+    return 0 if verdict in ("PASS", "MEASURED") else 1
 
 
 if __name__ == "__main__":
