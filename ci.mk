@@ -4,7 +4,7 @@
 CI_BUILD ?= build/ci
 CI_CONFIG := signoff/ossa_simt.toml
 
-CI_STEPS := model lane function eco1-function place equiv early floorplan gating vt
+CI_STEPS := model lane function eco1-function eco2-function gds-layers place equiv early floorplan gating vt
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -41,6 +41,15 @@ ci-function:
 ci-eco1-function:
 	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/ossa_simt_eco1.toml --only lock,design,bench --out $(CI_BUILD)/signoff_eco1_function
+
+# the same on release 1.2's configuration, whose function and bench are release 1.1's
+ci-eco2-function:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/ossa_simt_eco2.toml --only lock,design,bench --out $(CI_BUILD)/signoff_eco2_function
+
+# self-test of the layer-by-layer GDS comparison on two small files, a planted wire among them
+ci-gds-layers:
+	BUILD_DIR=$(CI_BUILD)/gds_layers tests/gds_layers/run.sh
 
 # synthesis, floorplan, scan and placement, which stop on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies

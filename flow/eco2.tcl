@@ -29,6 +29,7 @@ set hold_floor [setting ECO2_HOLD_FLOOR 10]
 set swap_registers [setting ECO2_REGISTERS 1]
 set flavour_order [setting ECO2_ORDER "SL L"]
 set method [setting ECO2_METHOD bottom_up]
+set slew_limit [setting ECO2_SLEW_LIMIT 320]
 
 # The RVT Liberty of each corner, the older release where the kit has two, as sign-off reads it. Setup has
 # read the RVT buffers already, for the port drivers of the constraints.
@@ -186,6 +187,31 @@ proc worst {pins property} {
   return $slack
 }
 
+# the pins that a cell's outputs drive, and the slowest edge among them
+proc output_loads {inst} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    lappend loads {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  return $loads
+}
+proc slowest {pins} {
+  set slew 0.0
+  foreach pin $pins {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value > $slew} { set slew $value }
+    }
+  }
+  return $slew
+}
+
+# The database's name of a timer's cell: the database escapes brackets that the timer's names show plainly,
+# and the swaps are kept under the database's names.
+proc db_name {cell} { [sta::sta_to_db_inst $cell] getName }
+
 proc swap {inst master} {
   replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
 }
@@ -283,12 +309,12 @@ proc path_cells {path} {
   set cells {}
   foreach ref [get_property $path points] {
     set pin [get_property $ref pin]
-    if {![get_property $pin is_port]} { dict set cells [get_full_name [get_cells -of_objects $pin]] 1 }
+    if {![get_property $pin is_port]} { dict set cells [db_name [get_cells -of_objects $pin]] 1 }
     if {[get_property $pin direction] ne "output"} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      dict set cells [get_full_name [get_cells -of_objects $load]] 1
+      dict set cells [db_name [get_cells -of_objects $load]] 1
     }
   }
   return [dict keys $cells]
@@ -352,7 +378,7 @@ proc top_down {} {
       set on_path {}
       foreach ref [get_property $path points] {
         set pin [get_property $ref pin]
-        if {![get_property $pin is_port]} { dict set on_path [get_full_name [get_cells -of_objects $pin]] 1 }
+        if {![get_property $pin is_port]} { dict set on_path [db_name [get_cells -of_objects $pin]] 1 }
       }
       foreach cell [dict keys $on_path] {
         if {![dict exists $::swapped $cell]} continue
@@ -401,11 +427,14 @@ proc one_by_one {} {
     }
     set name [dict get $::start $cell]
     set pins [watched_pins $inst]
+    set loads [output_loads $inst]
     set hold_bar [expr {min([worst $pins slack_min], $::hold_floor)}]
+    set slew_bar [expr {max([slowest $loads], $::slew_limit)}]
     foreach flavour $targets {
       incr tried
       swap $inst [twin $name $flavour]
-      if {[worst $pins slack_max] >= $::setup_target && [worst $pins slack_min] >= $hold_bar} {
+      if {[worst $pins slack_max] >= $::setup_target && [worst $pins slack_min] >= $hold_bar
+          && [slowest $loads] <= $slew_bar} {
         dict set ::swapped $cell [twin $name $flavour]
         break
       }
@@ -429,7 +458,63 @@ proc undo_on_paths {delay bar} {
   }
   return $undone
 }
+# Slew and load limits: a slower driver gives its net a slower edge, and a swapped load may add input
+# capacitance. A pin over its limit gives back the swaps of its net's driver and loads, and, where the driver
+# kept its master, of the drivers of that driver's inputs, whose slower edges it passes on.
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {- pin} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+    dict set pins $pin 1
+  }
+  return [dict keys $pins]
+}
+proc drivers_of {pin {direction output}} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} { return {} }
+  set cells {}
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+    lappend cells [db_name [get_cells -of_objects $driver]]
+  }
+  return $cells
+}
+proc electrical_give_back {label} {
+  for {set round 1} {$round <= 10} {incr round} {
+    set pins [electrical_violations]
+    if {![llength $pins]} { return }
+    set undone 0
+    foreach pin $pins {
+      set cells [drivers_of $pin]
+      set upstream {}
+      foreach cell $cells {
+        if {[dict exists $::swapped $cell]} continue
+        foreach input [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+          lappend upstream {*}[drivers_of [get_full_name $input]]
+        }
+      }
+      foreach cell [concat $cells $upstream [drivers_of $pin input]] {
+        if {![dict exists $::swapped $cell]} continue
+        swap [$::block findInst $cell] [dict get $::start $cell]
+        dict unset ::swapped $cell
+        incr undone
+      }
+    }
+    puts "eco2: $label electrical check $round: [llength $pins] pins over their slew or load limit, $undone swaps given back"
+    if {!$undone} {
+      foreach pin [lrange $pins 0 4] {
+        set cells [concat [drivers_of $pin] [drivers_of $pin input]]
+        puts "eco2: $pin: slew [slowest [get_pins $pin]] ps; [lmap cell $cells { list $cell [get_property [get_cells $cell] ref_name] [dict exists $::start $cell] }]"
+      }
+      error "eco2: $label: pins over their limits with no swap behind them: [lrange $pins 0 4]"
+    }
+  }
+  error "eco2: $label: pins over their slew or load limits after ten checks"
+}
+
 proc check_and_undo {label} {
+  electrical_give_back $label
   for {set round 1} {$round <= 5} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
@@ -453,6 +538,8 @@ if {$method eq "top_down"} {
 }
 one_by_one
 check_and_undo "one by one"
+
+if {[llength [electrical_violations]]} { error "eco2: pins over their slew or load limits at the end" }
 
 # what the swaps did to the clock at the registers that changed flavour
 set arrivals_after [clock_arrivals]

@@ -34,7 +34,9 @@ SIDES = [
     ("south", re.compile(r"clk$")),
     ("west", re.compile(r"(ring_|scan_|rst_n$)")),
 ]
+# every flavour's cells, since release 1.2 uses RVT as well
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         REGISTER_MACRO + ".lef", STACK_MACRO + ".lef"]
 TURNED = {"W", "E", "FW", "FE"}
 
