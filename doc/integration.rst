@@ -401,6 +401,83 @@ The ring entries are clocked only when a row is written into them, where release
 behind a held row, so the workload's standard-cell power does not rise with the deeper queue. Idle power
 hardly moves, since the queue's gates stay closed with no row on its way.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the threshold flavour of 53,852 cells of release 1.1's final layout, to cut leakage, and
+nothing else: no cell is added, removed, moved or resized in drive, and no wire, via or fill changes. The
+clock tree's buffers, inverters and clock gates and every cell on a port path (from an input to its first
+registers and from the last registers to an output, those registers included) keep their masters. It is
+signed off with one item open (run record Release 1.2, run t2; ``signoff/pending``): its leakage goal, which
+no change of flavour can reach, since the SRAM macros' own leakage is above it. ``make eco2-views`` builds its
+views under ``build/eco2/views``, and the committed LEF, Liberty and SDC files are in ``views/eco2``.
+
+What stays as it was: the outline, every pin's shape, layer and place, the pin order, the power grid and its
+feed points, the keep-out, the macros, the clock tree's cells and places, every cell's place, the scan chains
+(16 on ``clk`` of 738 or 739 flops, one on ``ring_clk`` of 177), and the wiring: the sign-off command's frozen
+check holds ports, pins, pin order, outline, placement, clock tree and logic to release 1.1's final database,
+and every wire, via and fill shape on M1 to M7 and their vias. Of the GDS layers only SLVT (97/0) and LVT
+(98/0) differ from release 1.1's, and the text of some M1 pin labels, which the kit's LVT cells carry twice
+(``make eco2-gds-layers``).
+
+What changes for the chip:
+
+- The LEF's obstruction covers the RVT implant layers too (``LAYER RVTN`` and ``LAYER RVTP`` over the whole
+  block), beside the layers it covered before. No routing layer changes.
+- The timing models change in the clock pins' own checks and in one port arc (``scripts/liberty_diff.py``,
+  ``runs/eco2_views_ss.txt`` and ``runs/eco2_views_ff.txt``; every other arc is within 1% or 0.5 ps of
+  release 1.1's):
+
+.. list-table:: Timing-model figures that moved beyond 1% and 0.5 ps (largest table value)
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - Pin
+     - Figure
+     - 1.1 SS
+     - 1.2 SS
+     - 1.1 FF
+     - 1.2 FF
+   * - ``clk``
+     - minimum period
+     - 1,148.8 ps
+     - 1,235.8 ps
+     - 663.5 ps
+     - 694.5 ps
+   * - ``clk``
+     - minimum pulse width, high / low
+     - 102.8 / 138.6 ps
+     - 129.9 / 153.8 ps
+     - 60.0 / 80.5 ps
+     - 66.9 / 85.4 ps
+   * - ``ring_clk``
+     - minimum period
+     - 992.0 ps
+     - 1,276.6 ps
+     - 580.5 ps
+     - 670.1 ps
+   * - ``ring_clk``
+     - minimum pulse width, high / low
+     - 67.2 / 92.5 ps
+     - 88.5 / 103.9 ps
+     - 38.2 / 59.7 ps
+     - 47.7 / 64.6 ps
+
+The minimum period of ``clk`` is the block's own slowest register-to-register path: at SS it now needs
+1,235.8 ps of the 1,250 ps period, where release 1.1 needed 1,148.8, and the sign-off run finds +24.2 ps of
+setup at SS (release 1.1: +96.5 ps). The pulse-width figures follow the RVT registers' own limits and stay far
+below half the period. ``ring_clk`` runs at 10 ns. One port arc moves beyond the tolerance: the setup of
+``fe_launch_warp[0]`` to ``clk`` at SS grows by 1.5 ps (1.1%; at FF it stays within). The cells on its paths
+and its capturing registers keep their masters, so the change does not come from a cell of the path; most
+likely it comes from the clock at those registers, whose clock nets also carry swapped registers. A top-level
+timing run with release 1.2's views takes it in.
+The registers that changed flavour present another clock-pin capacitance, which moves the clock at the
+registers' pins by 0.27 ps at most at SS (0.14 ps on average, earlier): the clock tree's insertion delay and
+spread are release 1.1's to within that.
+
+- Hold inside the block: +13.5 ps at FF (release 1.1: +12.4 ps), since the slower cells lengthen the short
+  paths. The SDC views differ from release 1.1's only in the comment that lists the libraries read.
+
 Estimates
 ---------
 

@@ -1,6 +1,43 @@
 Ossa-SIMT release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers leakage on release 1.1's final layout by changing the threshold flavour of cells and
+nothing else: 52,197 LVT cells became RVT, 1,197 SLVT cells LVT and 458 SLVT cells RVT, on their own
+footprints. No cell was added, removed, moved or resized in drive, no wire, via or fill changed, and the clock
+tree's cells and every cell on a port path kept their masters. The function and the bench are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Swap stage, three attempts, chosen attempt
+     - ``flow/eco2.tcl``, ``eco/eco2.mk`` (``make eco2``, ``make eco2-attempt1`` to ``eco2-attempt3``),
+       ``scripts/vt_table.py``
+   * - Sign-off configuration and the open item
+     - ``signoff/ossa_simt_eco2.toml``, ``signoff/pending``
+   * - Hand-off views: LEF, Liberty at SS and FF, SDC of each mode (built: GDS, netlist, SPEF)
+     - ``views/eco2`` (``make eco2-views``, ``make eco2-views-commit``); the arcs that moved against release
+       1.1's in ``runs/eco2_views_ss.txt`` and ``runs/eco2_views_ff.txt`` (``make eco2-views-diff``)
+   * - GDS layers that changed
+     - ``make eco2-gds-layers`` (``scripts/gds_layers.py``)
+   * - Run record
+     - ``runs/eco2.rst``, ``runs/release.rst``
+
+The sign-off run (``make signoff-1.2 SIGNOFF_ARGS=--record``, run t2) ends in SIGNOFF OPEN: 30 checks pass
+and the one open item is the leakage goal, listed in ``signoff/pending``. In the sign-off's power check at TT
+the block's leakage falls from 1.2794 mW to 1.2009 mW. The nine SRAM macros' 1.1601 mW cannot move, and is
+above the goal of 0.6397 mW by itself; the standard cells' share falls from 0.1193 mW to 0.0408 mW (-66%). At
+SS (0.63 V, 100 C) the standard cells' leakage in the project's power run on the workload falls from 1.045 mW
+to 0.390 mW, or from 200.6 mW to 74.8 mW over the GPU's 192 blocks. Total power is 47.63 mW (47.97 mW),
+setup +24.2 ps at SS (+96.5 ps), hold +13.5 ps at FF (+12.4 ps), and the SLVT share 1.75% (4.30%). The
+timing models change in the clock pins' minimum period and pulse width and in one port arc by 1.5 ps, and the
+LEF's obstruction covers the RVT implant layers too (integration notes, section Release 1.2).
+
 Release 1.1
 -----------
 

@@ -46,3 +46,27 @@ ossa_simt_eco1,setup_slack_ns,0.096544
 ossa_simt_eco1,synth_cells,53184
 ossa_simt_eco1,timed_endpoints,51566
 ossa_simt_eco1,wire_length_um,668884
+ossa_simt_eco2,bench_cycles,43000
+ossa_simt_eco2,bench_cycles_per_instruction,9.598
+ossa_simt_eco2,bench_idle_from_ns,1756.88
+ossa_simt_eco2,bench_idle_to_ns,4256.88
+ossa_simt_eco2,bench_ls_cycles_per_row,1
+ossa_simt_eco2,bench_partial_alt_from_ns,1754.38
+ossa_simt_eco2,bench_partial_alt_to_ns,112818
+ossa_simt_eco2,bench_partial_half_from_ns,1764.38
+ossa_simt_eco2,bench_partial_half_to_ns,67971.9
+ossa_simt_eco2,bench_workload_from_ns,1888.12
+ossa_simt_eco2,bench_workload_to_ns,54453.1
+ossa_simt_eco2,cell_area_um2,10140.1
+ossa_simt_eco2,core_area_um2,37635.1
+ossa_simt_eco2,die_area_um2,39366
+ossa_simt_eco2,excepted_endpoints,592
+ossa_simt_eco2,exceptions,19
+ossa_simt_eco2,hold_slack_ns,0.013526
+ossa_simt_eco2,max_delays_ns,1.25
+ossa_simt_eco2,period_ns,1.25
+ossa_simt_eco2,power_mw,47.6294
+ossa_simt_eco2,setup_slack_ns,0.024219
+ossa_simt_eco2,synth_cells,53184
+ossa_simt_eco2,timed_endpoints,51566
+ossa_simt_eco2,wire_length_um,668884
