@@ -219,6 +219,8 @@ def main():
     parser.add_argument("--width", type=int, default=560, help="picture width in pixels")
     parser.add_argument("--changed-from", help="an earlier DEF of the same block: cells that it lacks are marked, "
                                                "as an ECO's new cells")
+    parser.add_argument("--mark-masters", help="cells whose master matches this regular expression are marked")
+    parser.add_argument("--mark-label", default="marked cells", help="legend text of the marked cells")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -266,6 +268,16 @@ def main():
                                         (0, 0, cell["width"], cell["height"])))
             if not added:
                 raise PictureError("%s adds no cell to %s" % (options.def_file, options.changed_from))
+        if options.mark_masters:
+            pattern = re.compile(options.mark_masters)
+            for name, master, x, y, orient in design["components"]:
+                cell = masters.get(master)
+                if cell is None or PHYSICAL.match(master) or "SPACER" in cell["class"] or not pattern.fullmatch(master):
+                    continue
+                added.append(placed_box(x / scale, y / scale, cell["width"], cell["height"], orient,
+                                        (0, 0, cell["width"], cell["height"])))
+            if not added:
+                raise PictureError("no cell of %s matches %s" % (options.def_file, options.mark_masters))
         if missing:
             raise PictureError("no LEF for %s" % ", ".join(sorted(missing)[:5]))
         if not macros:
@@ -352,7 +364,7 @@ def main():
     items = [("cells (density)", DENSITY_COLOURS[2], 0), ("register macros", "#9db4e0", 0),
              ("stack macro", "#f0b060", 0), ("keep-out", "#d03030", 5), ("macro pin edge", "#202020", 0)]
     if added:
-        items.append(("new cells (ECO)", "#d01c8b", 0))
+        items.append((options.mark_label if options.mark_masters else "new cells (ECO)", "#d01c8b", 0))
     items += [(label, pin_colour, 0) for label, _, pin_colour in INTERFACES]
     columns = 3
     column_width = die_width / columns
@@ -399,7 +411,7 @@ def main():
     if not output.is_file() or output.stat().st_size == 0:
         print("floorplan_picture: FAIL: no picture written")
         return 1
-    print("floorplan_picture: %s, %d x %d px, %d macros, %d keep-out areas, %d pins, %d new cells marked" % (
+    print("floorplan_picture: %s, %d x %d px, %d macros, %d keep-out areas, %d pins, %d cells marked" % (
         output, options.width, height, len(macros), len(keepouts), len(design["pins"]), len(added)))
     return 0
 
