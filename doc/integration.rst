@@ -478,6 +478,39 @@ spread are release 1.1's to within that.
 - Hold inside the block: +13.5 ps at FF (release 1.1: +12.4 ps), since the slower cells lengthen the short
   paths. The SDC views differ from release 1.1's only in the comment that lists the libraries read.
 
+Power is measured as for the earlier releases, on release 1.2's netlist with release 1.1's bench:
+
+.. list-table:: Power and leakage
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Standard cells, workload run, TT
+     - 9.50 mW
+     - 9.16 mW
+   * - Idle over workload (limit 0.15)
+     - 0.064
+     - 0.058
+   * - Partial load over workload, masks 0x0000FFFF and 0x55555555 (limit 0.45)
+     - 0.388, 0.350
+     - 0.385, 0.347
+   * - Sign-off power check, workload run with the macros' placeholder figures
+     - 47.97 mW
+     - 47.63 mW
+   * - Leakage in that check, whole block (macros 1.1601 mW in both)
+     - 1.2794 mW
+     - 1.2009 mW
+   * - Standard-cell leakage at SS, workload run with SS parasitics (``make eco2-leakage``)
+     - 1.045 mW
+     - 0.390 mW
+   * - Static drop, worst rail
+     - 2.35%
+     - 2.34%
+
+For the 192 blocks of the GPU the standard cells' leakage at SS falls from 200.6 mW to 74.8 mW.
+
 Estimates
 ---------
 

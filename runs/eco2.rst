@@ -74,7 +74,7 @@ What the runs found
 A first try of the one-by-one loop alone, on the whole design (not kept in the flow), took 31 minutes at four
 threads and about 40 ms a candidate; its layout, timed by the sign-off command (``--only frozen,timing``),
 gave +21.1 ps of setup at SS where the flow read +15.0 ps, and +13.4 ps of hold at FF where the flow read
-the same. So on this layout the flow's extraction reads setup about 6 ps below the sign-off's, not above it,
+the same; its electrical check failed on slew, which was read only after run t1 found the same (below). So on this layout the flow's extraction reads setup about 6 ps below the sign-off's, not above it,
 and a flow target of +15 ps leaves about +21 ps at sign-off. The bulk rounds were then added ahead of the
 one-by-one pass; they bring the stage to about eight minutes.
 
@@ -198,3 +198,167 @@ Of the standard cells' leakage that attempt 2 leaves (51.1 uW in the tables at T
 The port paths and the clock tree hold 59% of what is left, by the release's rules. Of the other logic, 336
 cells stay SLVT (5.0 uW) and 4,764 LVT (6.4 uW): they lie on the 1,328 endpoints' paths within 50 ps of the
 wall, where a slower flavour misses the target.
+
+Sign-off of release 1.2 (run t2)
+--------------------------------
+
+.. image:: eco2.png
+   :width: 480
+   :alt: Final layout of release 1.2 with the 12,400 cells that keep LVT or SLVT marked over the cell density:
+         along the channels between the register macros, at the east edge by the ls_ pins and scattered
+         through the logic band
+
+The picture (``make eco2-picture``, run t2's layout) marks the cells that keep LVT or SLVT: the clock tree
+along the macro channels and through the logic, the port paths at the east edge by the ``ls_`` pins and at
+the north edge, and the cells of the wall paths through the logic band. Every other standard cell is RVT.
+
+``make signoff-1.2 SIGNOFF_ARGS=--record`` (run t2) ended in SIGNOFF OPEN: 30 checks passed, antenna, levels
+and record were not applicable (the kit has no antenna rules, no macro is a hardened block, and the run wrote
+the record), and the one item open is the leakage goal, listed in ``signoff/pending``. Setup, hold, slew,
+clocks, frozen, DRC, LVS, equivalence, power and drop all passed, as did the seven faults planted outside a
+release run (the power-ratio fault runs only at a release).
+
+.. list-table:: Before and after (sign-off figures unless named)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.1 (t2, t2r)
+     - Release 1.2 (t2)
+     - Change
+   * - Leakage at TT, sign-off power check, whole block
+     - 1.2794 mW
+     - 1.2009 mW
+     - -6.1%
+   * - of which the nine SRAM macros (their Liberty's fixed figure)
+     - 1.1601 mW
+     - 1.1601 mW
+     - 0
+   * - of which standard cells
+     - 0.1193 mW
+     - 0.0408 mW
+     - -65.8%
+   * - Standard-cell leakage at SS (0.63 V, 100 C), project's power run, workload, SS parasitics
+     - 1.045 mW
+     - 0.390 mW
+     - -62.7%
+   * - the same for the GPU's 192 blocks
+     - 200.6 mW
+     - 74.8 mW
+     - -125.8 mW
+   * - Leakage at TT for 192 blocks, whole block
+     - 245.6 mW
+     - 230.6 mW
+     - -15.1 mW
+   * - Total power, sign-off power check (workload, TT)
+     - 47.97 mW
+     - 47.63 mW
+     - -0.34 mW
+   * - Worst setup at SS / hold at FF
+     - +96.5 / +12.4 ps
+     - +24.2 / +13.5 ps
+     - 
+   * - Setup endpoints within 10, 25, 50 ps of zero at SS (sign-off's table of 25,830)
+     - 0, 0, 0 (8 within 100 ps)
+     - 0, 2, 832 (1,935 within 100 ps)
+     - 
+   * - Clock insertion at SS, spread, port skew, largest clock slew at TT
+     - 336.3, 27.2, 14.4, 29.7 ps
+     - 336.1, 27.0, 14.6, 29.6 ps
+     - 
+   * - Static drop, worst rail
+     - 2.35%
+     - 2.34%
+     - 
+   * - SLVT share of standard cells (own check)
+     - 4.30%
+     - 1.75%
+     - 
+
+The leakage at SS comes from the two power runs of ``make eco2-leakage`` (run in the working tree on the views
+of release 1.1 and of run t2's layout): the project's power run (``scripts/power_ratio.py --corner SS
+--measure-only``) of the workload on each release's final netlist with its SS parasitics and the kit's SS
+Liberty; it leaves the macros out. The sign-off's power check counts state-dependent leakage from the
+workload's activity at TT.
+
+Cells by flavour and kind (the stage's census, ``build/eco2/attempt2/census_*.txt``):
+
+.. list-table:: Cells by kind and flavour
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Kind
+     - Release 1.1
+     - Release 1.2
+     - Swapped
+   * - Registers
+     - 11,240 LVT, 71 SLVT
+     - 437 LVT, 10,873 RVT, 1 SLVT
+     - 10,939
+   * - Hold buffers
+     - 437 LVT
+     - 14 LVT, 423 RVT
+     - 423
+   * - Other logic
+     - 44,538 LVT, 1,921 SLVT
+     - 4,764 LVT, 41,359 RVT, 336 SLVT
+     - 42,490
+   * - Clock tree: buffers, inverters and the 238 clock gates
+     - 2,081 LVT
+     - 2,081 LVT
+     - 0 (kept by rule)
+   * - Port paths (their registers included)
+     - 3,964 LVT, 803 SLVT
+     - 3,964 LVT, 803 SLVT
+     - 0 (kept by rule)
+   * - All standard cells with logic
+     - 62,260 LVT, 2,795 SLVT
+     - 11,260 LVT, 52,655 RVT, 1,140 SLVT
+     - 53,852
+
+Of the swaps, 52,197 took LVT to RVT, 1,197 SLVT to LVT and 458 SLVT to RVT. 10,873 registers are RVT; their
+clock pins present a slightly different capacitance, and the stage measured the clock's arrival at every
+register's pin before and after at SS: it moved by 0.27 ps at most, 0.14 ps on average, earlier. The
+sign-off's clock figures agree (insertion 336.1 ps against 336.3 ps).
+
+Frozen figures (sign-off, against release 1.1's final DEF, keeping ports, pins, pin order, outline,
+placement, clock tree and logic, and every shape on M1 to M7 and V1 to V6): 0 cells added, 0 removed, 53,852
+resized (the swaps), 0 moved, 0 nets rerouted; all 20 items pass. The ``netlist`` keep does not accept a
+flavour swap: a trial run with it failed with one change listed for each swapped cell (master LVT, now RVT,
+same connections), so the configuration keeps ``logic``, which allows sizes and holds every connection.
+
+GDS layers (``make eco2-gds-layers``, ``scripts/gds_layers.py``, release 1.1's GDS against release 1.2's,
+cell by cell): the shapes differ on SLVT (97/0) and LVT (98/0) alone, through 53,852 placements whose cell
+changed; RVT has no layer of its own. The M1 pin text layer (19/251) differs in text only: the kit's LVT and
+SLVT cells carry some pin labels twice where the RVT cells carry them once. Every other layer, from well and
+fin to M9, is the same. The comparison is seen to fail on a wire planted on M3 (a sign-off fault,
+``gds_metal_changed``, and the CI self-test ``tests/gds_layers/run.sh``).
+
+Rules between neighbours of different flavour: the kit's DRC deck has one rule on the threshold layers
+(VT.AUX.2: LVT, SLVT and SRAMVT may not overlap), and no width or spacing rule on them. The sign-off's DRC
+found nothing new in its 85 sampled windows (61,748 stock markers, as in release 1.1), and
+``make eco2-vt-overlap`` (``scripts/vt_overlap.py``) ran the rule on the whole die of both releases: no
+overlap. The check is seen to fail on an SLVT shape planted over LVT cells (CI self-test).
+
+The project's own checks on release 1.2's layout (the rest of ``make signoff-1.2``; excerpt in
+``runs/eco2_signoff_t2.txt``) all pass: the 148 floorplan and scan targets, with chains of 738 and 739 flops
+on ``clk`` and 177 on ``ring_clk``; an 803-bit pattern through all 17 chains with ``scan_en`` high on the
+final netlist; 99.62% of flops behind clock gates; the SLVT share at 1.75% (4.30% in release 1.1); the power
+ratios 0.058, 0.385 and 0.347 against 0.15, 0.45 and 0.45 (standard-cell workload power 9.16 mW at TT, 9.50
+in release 1.1); and the four-state run.
+
+Views
+~~~~~
+
+``make eco2-views`` writes release 1.2's views as release 1.1's are written, with the RVT Liberty read too.
+Against release 1.1's committed views (``make eco2-views-diff``, ``scripts/liberty_diff.py``): of 3,271 arcs
+and pin figures in each timing model, five at SS and four at FF move beyond 1% and 0.5 ps. Four are the clock
+pins' own checks, which follow the block's internal paths and the RVT registers: the minimum period of ``clk``
+rises from 1,148.8 ps to 1,235.8 ps at SS and from 663.5 ps to 694.5 ps at FF, its minimum pulse width from
+102.8 to 129.9 ps (high) at SS, and ``ring_clk``'s from 992.0 to 1,276.6 ps against its 10 ns period. The
+fifth is the setup of ``fe_launch_warp[0]`` at SS, 1.5 ps (1.1%) larger; its path's cells keep their
+masters. Every other arc is within 1% or 0.5 ps: most move by about 0.2 ps, as the clock at the registers
+does. The LEF gains obstructions on the RVT implant layers (RVTN, RVTP) over the block; the SDC views differ
+only in the comment that lists the libraries read. The views therefore do not equal release 1.1's, and
+release 1.2 commits its own under ``views/eco2``; the sign-off's ``[[rebuilt]]`` entries hold the rebuilt
+views to them. The integration notes (section Release 1.2) give the changes.
