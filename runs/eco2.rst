@@ -64,7 +64,7 @@ Where it stops
   giving back stops the stage with an error, to be read, not swept.
 
 Attempts
-  The issue's goal is half of release 1.1's leakage in the sign-off's power check. If the first attempt
+  Release 1.2's leakage goal is half of release 1.1's leakage in the sign-off's power check. If the first attempt
   misses it, the cause is read from the figures and a second and a third attempt follow, each founded on
   what limited the one before.
 
