@@ -235,3 +235,75 @@ sign-off command at SS, on the same SPEF.
 
 ``make ci`` on a clean clone of c55a79e (``.ci/run`` with an empty home) passed 10 steps and failed none in
 11 minutes 47 seconds, beside run 12.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6393f89: attempt 2 of the threshold swaps on release 1.1's final layout (run record
+Release 1.2), its layout signed off with the leakage goal open in run t2, its figures recorded in
+``runs/signoff.csv`` and its views under ``views/eco2``. As for the earlier releases, a release run took every
+check of the sign-off command on the built layout of the working tree, and a clean clone built all three
+releases from RTL with ``make signoff``, following the README alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 12 38
+
+   * - Run
+     - Command
+     - Time
+     - Verdict
+   * - t2
+     - ``make signoff-1.2 SIGNOFF_ARGS=--record`` in the working tree, from the built layout
+     - about 1,950 s (sign-off command)
+     - SIGNOFF OPEN, 30 checks pass; open: goals (``leakage_power_mw`` 1.2009 mW, at most 0.6397, listed in
+       ``signoff/pending``); record not compared (written). Own checks: 148 floorplan and scan targets,
+       gating, SLVT, power ratios, scan shift and four-state all pass.
+   * - t2r
+     - ``signoff run signoff/ossa_simt_eco2.toml --release``, same layout, working tree at cd97fa1
+     - 5,966 s
+     - SIGNOFF FAIL: 31 checks pass, record 26 of 26, faults 8 of 8 (the release-only fault among them);
+       goals fails on ``leakage_power_mw`` alone, since a release run admits no open item.
+   * - 13
+     - ``git clone`` of 6393f89, then ``make signoff`` with an empty home: all three releases from RTL,
+       layout to GDS and views, the sign-off command and the own checks
+     - 12,889 s
+     - Release 1.0 part SIGNOFF PASS, 30 checks (lock not applicable outside the project's home), record
+       25 of 25; release 1.1 part SIGNOFF PASS, 31 checks (lock likewise), record 26 of 26; release 1.2 part
+       SIGNOFF OPEN, 30 checks pass (lock likewise), record 26 of 26, faults 7 of 7, open: goals
+       (``leakage_power_mw``, listed in ``signoff/pending``). Own checks pass in all three parts; ``make
+       signoff`` exits 0.
+
+Run t2r shared the machine with run 13 for its whole time and ran the release-only fault, which is why it
+took longer than run t2. Its figures equal those recorded by run t2 (record 26 of 26).
+
+In run 13 the release 1.0 part took 4,208 s, the release 1.1 part 4,285 s and the release 1.2 part 4,396 s,
+beside run t2r and, for 17 minutes, the CI run below. The release 1.2 part ran the table of the kit's
+cells and the swap stage of attempt 2 in 435 s, streamed the GDS by 531 s, wrote the views by 621 s and
+compared the GDS layers by 712 s; the sign-off command ran until 2,666 s and the own checks took the rest,
+the power runs the longest. The clone's release 1.2 layout (``final.def``) and its list of swaps are byte for
+byte those of the working tree, as is its release 1.1 layout, and the record check found its figures equal to
+run t2's (setup +24.2 ps, hold +13.5 ps, 47.63 mW); its release 1.2 power ratios equal run t2's (0.058,
+0.385, 0.347).
+
+``make eco2-views-check eco2-views-timing`` read release 1.2's views back, one mode or mode and corner a
+session (``build/eco2/views/readback.log``, ``timing.log``):
+
+.. code-block:: text
+
+   timer func: READBACK PASS: build/eco2/views
+   timer shift: READBACK PASS: build/eco2/views
+   layout func: READBACK PASS: build/eco2/views
+   layout shift: READBACK PASS: build/eco2/views
+   func ss: readback: SDC func at ss: worst setup slack 15.2 ps, worst hold slack 37.3 ps
+   func ff: readback: SDC func at ff: worst setup slack 292.3 ps, worst hold slack 13.6 ps
+   shift ss: readback: SDC shift at ss: worst setup slack 805.5 ps, worst hold slack 37.3 ps
+   shift ff: readback: SDC shift at ff: worst setup slack 999.3 ps, worst hold slack 13.6 ps
+
+Every mode and corner has 0 unconstrained endpoints. Here the open timer reads setup 9.0 ps below the
+sign-off command at SS (15.2 against 24.2 ps), on the same SPEF, where for release 1.1 it read 5.7 ps above.
+The cause of that change was not traced; the sign-off command's figure is the one that signs off.
+
+``make ci`` on a clean clone of 5c2e6d5 (``.ci/run`` with an empty home) passed 12 steps and failed none in
+17 minutes 22 seconds, beside run 13. The two new steps are release 1.2's lock, design and bench checks and the
+self-test of the GDS layer comparison and the threshold-layer check.

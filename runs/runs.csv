@@ -47,3 +47,5 @@ run-12,6912431 clean clone 2026-12-20,make signoff: release 1.0 part (full) PASS
 eco2-trial,b5d0b30+ 2026-12-20,sign-off --only frozen and timing on a first one-by-one swap layout (not kept) FAIL: electrical (slew); frozen and slack PASS,0.021,0.000,0.013,0,,10140
 eco2-t1,b5d0b30+ 2026-12-20,sign-off (full) FAIL: electrical (six D pins at 326 ps slew; limit 320) and faults (floorplan check without the RVT LEF); leakage goal open,0.014,0.000,0.014,0,0,10140
 eco2-t2,0f94110 2026-12-20,sign-off (full) OPEN with --record: leakage goal open (1.2009 mW; goal 0.6397); own checks pass,0.024,0.000,0.014,0,0,10140
+eco2-t2r,cd97fa1 2026-12-21,release run (full with faults) FAIL: goals (leakage_power_mw 1.2009; goal 0.6397; open item not admitted at a release); 31 checks pass,0.024,0.000,0.014,0,0,10140
+run-13,6393f89 clean clone 2026-12-21,make signoff: release 1.0 part (full) PASS; release 1.1 part (full) PASS; release 1.2 part (full) OPEN: leakage goal (its figures),0.024,0.000,0.014,0,0,10140
