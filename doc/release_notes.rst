@@ -38,6 +38,11 @@ setup +24.2 ps at SS (+96.5 ps), hold +13.5 ps at FF (+12.4 ps), and the SLVT sh
 timing models change in the clock pins' minimum period and pulse width and in one port arc by 1.5 ps, and the
 LEF's obstruction covers the RVT implant layers too (integration notes, section Release 1.2).
 
+The release run (``signoff run signoff/ossa_simt_eco2.toml --release``, run t2r) passes every check but the
+leakage goal, which a release run does not admit open, and so ends in SIGNOFF FAIL on that item alone; a clean
+clone's ``make signoff`` (run 13) passes releases 1.0 and 1.1 and ends release 1.2 in SIGNOFF OPEN on it
+(``runs/release.rst``). Three attempts were made; the run record gives each and what limits the recovery.
+
 Release 1.1
 -----------
 

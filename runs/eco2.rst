@@ -362,3 +362,11 @@ does. The LEF gains obstructions on the RVT implant layers (RVTN, RVTP) over the
 only in the comment that lists the libraries read. The views therefore do not equal release 1.1's, and
 release 1.2 commits its own under ``views/eco2``; the sign-off's ``[[rebuilt]]`` entries hold the rebuilt
 views to them. The integration notes (section Release 1.2) give the changes.
+
+Release
+~~~~~~~
+
+The release run (``signoff run signoff/ossa_simt_eco2.toml --release``, run t2r) passed 31 checks, the record
+(26 of 26) and all eight faults, and failed the goals check on ``leakage_power_mw`` alone: a release run does
+not admit an open item. A clean clone's ``make signoff`` (run 13) rebuilt release 1.2's layout byte for byte
+and ended its part in SIGNOFF OPEN on the same item (``runs/release.rst``).
