@@ -9,7 +9,14 @@ FLOW_BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOOLS_DIR := tools
 FLOW_DIR := flow
-SDC_FILE ?= constraints/func.sdc
+SDC_DIR ?= constraints
+SDC_FILE ?= $(SDC_DIR)/func.sdc
+
+# A build with settings of its own names them here (the 900 MHz grade), and the threshold flavours that
+# synthesis maps to (THRESHOLDS, else LVT and SLVT) with the price of the leakier twins (LEAK_PRICE).
+FLOW_SETTINGS ?=
+THRESHOLDS ?=
+LEAK_PRICE ?=
 
 ROUTE_THREADS ?= 8
 
@@ -41,13 +48,16 @@ FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(FLOW_BUILD)/views
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/save.tcl \
-  $(FLOW_DIR)/scan.tcl $(PNR_OPTIONS)
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE) PNR_OPTIONS=$(PNR_OPTIONS)
+  $(FLOW_DIR)/scan.tcl $(PNR_OPTIONS) $(FLOW_SETTINGS)
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE) PNR_OPTIONS=$(PNR_OPTIONS) \
+  $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
+SYNTH_ENV = $(if $(THRESHOLDS),THRESHOLDS="$(THRESHOLDS)") $(if $(LEAK_PRICE),LEAK_PRICE=$(LEAK_PRICE))
 
 # kit files for the GDS
-KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
-KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+KIT_FLAVOURS ?= L SL
+KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+  $(foreach vt,$(KIT_FLAVOURS),asap7sc7p5t_28_$(vt)_1x_220121a.lef) fakeram_256x128.lef fakeregfile_64x64.lef)
+KIT_GDS = $(foreach vt,$(KIT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # The macros come with no GDS and stay black boxes.
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
@@ -79,11 +89,11 @@ endef
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_RTL) $(TOOLS_DIR)/synth.tcl $(SDC_FILE),$(SYNTH_RTL) $(PLATFORM_DIR) $(SYNTH))
+	$(call stamp,$(SYNTH_RTL) $(TOOLS_DIR)/synth.tcl $(SDC_FILE),$(SYNTH_RTL) $(PLATFORM_DIR) $(SYNTH) $(THRESHOLDS) $(LEAK_PRICE))
 
 $(SYNTH_DIR)/ossa_simt.v: $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(SYNTH_RTL) > $(SYNTH_DIR)/rtl.f
-	$(STAGE_ENV) $(SYNTH) $(SYNTH_DIR)/rtl.f $@ $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(STAGE_ENV) $(SYNTH_ENV) $(SYNTH) $(SYNTH_DIR)/rtl.f $@ $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 scripts/vt_share.py $@ | tee $(SYNTH_DIR)/vt_share.txt
 
 # floorplan, scan flops and power grid
@@ -184,10 +194,10 @@ view_header = sed -i -e '1i $(1) $(4)$(2)' -e '1{/generated-by/d}' $(3)
 # view_rules FINAL VIEWS NOTE: the views of the final layout in folder FINAL, written to folder VIEWS
 define view_rules
 $(2)/inputs.sha256: $(1)/final.odb FORCE
-	$$(call stamp,$(1)/final.odb $$(FLOW_COMMON) $$(FLOW_DIR)/views.tcl scripts/lef_keepout.py constraints/func.sdc constraints/shift.sdc,$$(PLATFORM_DIR) $$(PNR) $(3))
+	$$(call stamp,$(1)/final.odb $$(FLOW_COMMON) $$(FLOW_DIR)/views.tcl scripts/lef_keepout.py $$(SDC_DIR)/func.sdc $$(SDC_DIR)/shift.sdc,$$(PLATFORM_DIR) $$(PNR) $(3))
 
 $(2)/func_views.sdc: $(2)/inputs.sha256
-	sed -e '/^set_driving_cell/d' constraints/func.sdc > $$@
+	sed -e '/^set_driving_cell/d' $$(SDC_DIR)/func.sdc > $$@
 
 $(2)/ossa_simt_ss.lib $(2)/ossa_simt_ss.spef $(2)/ossa_simt.lef $(2)/ossa_simt.v &: $(2)/func_views.sdc
 	$$(STAGE_ENV) START_DB=$(1)/final.odb VIEW_DIR=$(2) CORNERS=ss SDC_FILE=$$< VIEWS="spef liberty lef netlist" \
@@ -206,7 +216,7 @@ $(2)/ossa_simt_tt.spef: $(2)/func_views.sdc
 	  $$(PNR) $$(FLOW_DIR)/views.tcl > $(2)/views_tt.log 2>&1
 
 $(2)/ossa_simt_%.sdc: $(2)/inputs.sha256
-	$$(STAGE_ENV) START_DB=$(1)/final.odb VIEW_DIR=$(2) CORNERS=ss SDC_FILE=constraints/$$*.sdc MODE=$$* VIEWS=sdc \
+	$$(STAGE_ENV) START_DB=$(1)/final.odb VIEW_DIR=$(2) CORNERS=ss SDC_FILE=$$(SDC_DIR)/$$*.sdc MODE=$$* VIEWS=sdc \
 	  $$(PNR) $$(FLOW_DIR)/views.tcl > $(2)/views_$$*.log 2>&1
 	$$(call view_header,#,,$$@,$(3))
 
@@ -220,6 +230,7 @@ $(eval $(call view_rules,$(FINAL_DIR),$(VIEWS_DIR),$(VIEW_NOTE)))
 include scripts/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include g900/g900.mk
 
 # Sign-off from the final layout and views: the command in full, then the project's own checks, which run
 # even when the command fails. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.

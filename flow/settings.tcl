@@ -6,6 +6,7 @@ set clock_layers M4-M7
 set supply_layers {M8 M9}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
+set thresholds {LVT SLVT}
 
 # floorplan
 set utilization 0.54

@@ -106,12 +106,18 @@ if {"sdc" in $views} {
       if {$arrival ne ""} { dict set offsets $clock $pin [expr {$arrival - $mean}] }
     }
   }
-  foreach vt {LVT SLVT} {
+  foreach vt [lsearch -all -inline -not $thresholds RVT] {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
     }
   }
-  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*]
+  if {"RVT" in $thresholds} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_FF_nldm_*.lib*]] 0]
+    }
+  } else {
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*]
+  }
   read_extra_vts $corner FF
 
   # nearest at the worse of the two corners
