@@ -2,8 +2,9 @@
 
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] settings.tcl]
+# every flavour's cells, since a layout may use RVT as well
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $register_macro.lef $stack_macro.lef] {
+                 asap7sc7p5t_28_R_1x_220121a.lef $register_macro.lef $stack_macro.lef] {
   read_lef $platform/lef/$lef
 }
 read_def $::env(DEF_FILE)

@@ -226,16 +226,76 @@ proc scan_chain {index} {
         set next [[$inst findITerm Y] getNet]
       }
     }
+    if {$next eq "" && [llength $flops]} {
+      set found [scan_link_behind_buffers $net]
+      if {[llength $found]} {
+        lassign $found flop cells
+        lappend flops $flop
+        lappend ::scan_detours {*}$cells
+        set next [[$flop findITerm QN] getNet]
+      }
+    }
     if {$next eq ""} { error "scan: chain $index breaks after [llength $flops] flops" }
     set net $next
   }
 }
 
-# After the clock tree the chains are cut again, from whole clock leaves, so that almost every shift path
-# joins two flops of one leaf, whose clocks arrive together. Stitched by location alone, the chains crossed
-# between gated branches at nearly every flop and took several thousand hold buffers. The leaves are cut
-# into bands of equal count from south to north, and in each band a chain runs east along the lower half
-# and back west along the upper half, as in scan_bands; a leaf splits only where a band ends.
+# Timing repair may rebuild a heavy flop output behind buffers or inverter pairs and take the next flop's scan
+# input along. The link is then found behind those cells, up to six deep, and the cells are kept in
+# ::scan_detours, since the chains are stitched again from the flop outputs and leave them without loads.
+set ::scan_detours {}
+proc scan_link_behind_buffers {net} {
+  set front [list [list $net {}]]
+  for {set depth 0} {$depth < 7 && [llength $front]} {incr depth} {
+    set later {}
+    foreach entry $front {
+      lassign $entry net cells
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[[$pin getMTerm] getName] eq "SI"} {
+          if {[llength $cells]} { return [list $inst $cells] }
+          continue
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend later [list [$output getNet] [concat $cells [list $inst]]]
+          }
+        }
+      }
+    }
+    set front $later
+  }
+  return {}
+}
+
+# Buffers and inverters that the new chains left without loads are taken out, the last stage first.
+proc scan_remove_detours {} {
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap inst $::scan_detours { $inst getName }]]
+  set ::scan_detours {}
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set output ""
+      foreach pin [$inst getITerms] { if {[$pin isOutputSignal]} { set output [$pin getNet] } }
+      if {$output eq "" || $output eq "NULL"} continue
+      if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
 proc scan_restitch {} {
   set block [ord::get_db_block]
   set before 0
@@ -327,6 +387,7 @@ proc scan_restitch {} {
     }
   }
   puts "scan: shift paths between clock leaves, $before before the chains were cut again and $crossings after"
+  if {[llength $::scan_detours]} { puts "scan: [scan_remove_detours] buffers and inverters left without loads removed" }
 }
 
 proc scan_leaf {flop} {
