@@ -249,7 +249,7 @@ def check_outline(design, core, report):
                      + (f" ({len(short)} shorter, the first at ({short[0][0]:.3f}, {short[0][1]:.3f}))" if short else ""))
 
 
-def check_utilization(design, core, cells, report):
+def check_utilization(design, core, cells, report, measure_only=False):
     cell_area = 0.0
     macro_area = 0.0
     for component in design["components"].values():
@@ -264,6 +264,10 @@ def check_utilization(design, core, cells, report):
             cell_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     share = (cell_area + macro_area) / core_area
+    if measure_only:
+        print(f"note: utilization ({cell_area:.1f} um2 of cells and {macro_area:.1f} um2 of macros over {core_area:.1f} um2) "
+              f"is {100 * share:.2f}%; the outline was fixed on release 1.0's netlist at {100 * UTILIZATION:.0f}%")
+        return
     report.check(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"starting utilization ({cell_area:.1f} um2 of cells and {macro_area:.1f} um2 of macros over "
                  f"{core_area:.1f} um2) is {100 * share:.2f}%, within {100 * UTILIZATION_TOLERANCE:.1f} points "
@@ -539,21 +543,27 @@ def check_chains(design, cells, settings, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, help="the flow's settings (flow/settings.tcl)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the flow's settings (flow/settings.tcl); a second file is read over the first")
+    parser.add_argument("--outline-of-release", action="store_true",
+                        help="the outline was fixed on an earlier release's netlist, so the starting utilization "
+                        "is reported and not held to its target")
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder, for LEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, scan flops in")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     args = parser.parse_args()
 
     lefs = [Path(args.platform) / "lef" / name for name in LEFS]
-    missing = [str(p) for p in [Path(args.settings), Path(args.floorplan), Path(args.placed), *lefs] if not p.is_file()]
+    missing = [str(p) for p in [*map(Path, args.settings), Path(args.floorplan), Path(args.placed), *lefs] if not p.is_file()]
     if missing:
         for path in missing:
             print(f"FAIL: input {path} is missing")
         return 1
 
     report = Report()
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     cells = read_lefs(lefs)
     check_settings(settings, report)
     margin = float(settings.get("core_margin", "nan"))
@@ -563,7 +573,7 @@ def main():
     placed = read_def(args.placed)
     core = core_of(placed, margin)
     check_outline(placed, core, report)
-    check_utilization(floorplan, core_of(floorplan, margin), cells, report)
+    check_utilization(floorplan, core_of(floorplan, margin), cells, report, args.outline_of_release)
     check_keepout(placed, core, cells, report)
     check_macros(placed, core, cells, settings, report)
     check_pins(placed, report)
