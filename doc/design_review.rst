@@ -21,6 +21,10 @@ wraps at every occupancy, resets at every occupancy, and a four-state run): wrap
 busy check, a push and a pop in one cycle, back-pressure, a core reset with rows in the ring, the three
 kinds of clock gate, the outputs after reset and the credit loop all hold. Its findings are E6 to E8.
 
+The plan of release 1.3, a 900 MHz grade of release 1.1 built again from synthesis on the same outline and
+pins, was read the same way against the requirements, its limits and the released records. Its findings are
+G1 to G5, and the run record of the grade covers each.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -192,3 +196,47 @@ kinds of clock gate, the outputs after reset and the credit loop all hold. Its f
      - Each names the attempt its figures belong to, and the second attempt's figures come from its own
        layout and sign-off runs.
      - document
+   * - G1
+     - The bench's front-end and load-store models draw one random number a ``clk`` cycle from reset, and the
+       ring set-up before the first launch takes about 162 ``ring_clk`` cycles, so at 1.111 ns the workload
+       meets other stalls and latencies than at 1.25 ns. A goal of release 1.1's 9.598 cycles per warp
+       instruction could fail with no cause in the design.
+     - minor
+     - The grade's goal is the figure of release 1.1's RTL on the bench at the grade's clocks, measured first:
+       9.586. The specification's limit of 10 stays.
+     - the bench of release 1.1's RTL with ``clk`` at 1.111 ns (run b0 of the grade's run record), and the
+       sign-off's bench on the grade
+   * - G2
+     - Release 1.1's SS timing model gives ``clk`` a minimum period of 1,148.8 ps, and the models of releases
+       1.0 and 1.2 read 10 to 16 ps worse than the sign-off's timing, so a grade that signs off at +10 ps could
+       ship a model that the chip's timing rejects at 900 MHz.
+     - serious
+     - The SS model's minimum period of ``clk`` must be at most 1.111 ns, checked on the built view.
+     - ``make g900-minimum-period`` (``scripts/minimum_period.py``) in ``make signoff-1.3``, with the fault
+       ``slow_clock_arc`` of the grade's sign-off configuration
+   * - G3
+     - The locked crossing bound of 1.111 ns holds in every mode, and the shift constraints held four
+       ``set_max_delay 1250``, so the grade would fail its timing check in ``shift``. Editing the shared
+       constraints instead would change the SDC views that releases 1.0 to 1.2 compare.
+     - serious
+     - The grade has its own constraints (``constraints/g900``) with every bound at 1.111 ns in both modes;
+       the earlier constraints are unchanged.
+     - the grade's sign-off (``sdc``, ``slack``, ``constrained``) in both modes, and the ``rebuilt`` checks of
+       releases 1.0 to 1.2 in the clean-clone run
+   * - G4
+     - Only leakage stays fixed as the clock speeds up, so release 1.1 unchanged at 900 MHz draws
+       (47.97 - 1.28) x 1.125 + 1.28 = 53.81 mW, and a power goal of 53.97 mW would leave 0.16 mW for all the
+       upsizing that the faster clock needs.
+     - minor
+     - The goal is derived by parts: macros at the same energy a cycle, standard cells 10% more energy a cycle
+       than release 1.1's 9.80 mW of workload power, 54.9 mW in all.
+     - the sign-off's ``power`` and ``ir`` checks on the grade
+   * - G5
+     - The request queue's head flops capture the ``ls_req_ready`` fan-out and launch ``ls_req_*``, so a later
+       clock at those flops moves slack from one side to the other and closes neither. A first attempt on
+       placement and clock skew alone would spend one of the three attempts.
+     - minor
+     - Real delay is cut first (synthesis at the grade's clock, buffering of the fan-out, placement), and the
+       port-path registers and the clock tree stay LVT or faster.
+     - the grade's worst setup by path class (``make g900-setup-classes``) and its census of cells by kind
+       and flavour, in the grade's run record
