@@ -80,11 +80,12 @@ clock-report: $(FINAL_DIR)/clock_report.txt
 
 # Each stage starts from the saved result of the one before and runs again only when the content of an
 # input changes. Its inputs.sha256 holds the sums of its files and settings and is rewritten only when they
-# differ, so file dates alone never start a stage.
+# differ, so file dates alone never start a stage. The sums are written to a file of the shell's own, so that
+# two parts of make signoff that check one stage side by side do not meet on it.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)" | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1); echo "$(2)" | sha256sum; } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 # synthesis
@@ -236,13 +237,25 @@ include g900/g900.mk
 # even when the command fails. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# make signoff signs off release 1.0, then its ECO, release 1.1, then release 1.1's threshold swaps, release
-# 1.2, and fails if any part does. Each part prints its time.
-.PHONY: signoff-1.0 signoff-1.1
+# make signoff signs off the four releases: release 1.0, its ECO release 1.1, release 1.1's threshold swaps
+# release 1.2, and the 900 MHz grade release 1.3. The layouts and views of all four are built first, in one
+# make, since each ECO starts from the release before it and the grade reads release 1.1's patched sources and
+# release 1.0's floorplan. The parts then run two at a time, each to its own verdict and own checks in a work
+# folder of its own, and make signoff fails if any part does. Each step prints its time.
+SIGNOFF_PARTS := 1.0 1.1 1.2 1.3
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-layouts $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
-	status=0; for part in 1.0 1.1 1.2; do start=$$(date +%s); \
-	  $(MAKE) signoff-$$part || status=1; \
-	  echo "make signoff: part $$part took $$(( $$(date +%s) - start )) s"; done; exit $$status
+	@start=$$(date +%s); status=0; $(MAKE) signoff-layouts || status=1; \
+	  echo "make signoff: layouts and views of the four releases took $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0
+	$(MAKE) -j2 -k $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+signoff-layouts: final views eco1 eco1-views eco2 eco2-views $(ECO2_FINAL)/gds_layers.txt g900-final g900-views
+
+$(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
+	@start=$$(date +%s); status=0; $(MAKE) signoff-$* CHECKS_OUT=build/checks/part_$* || status=1; \
+	  echo "make signoff: part $* took $$(( $$(date +%s) - start )) s"; exit $$status
 
 signoff-1.0: final views
 	status=0; $(SIGNOFF) signoff/ossa_simt.toml $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log || status=1; \
