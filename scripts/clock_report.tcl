@@ -57,6 +57,43 @@ proc stats {values} {
   list [llength $values] $low $mean $high [expr {$high - $low}]
 }
 
+# registers on port paths: those that capture from a data input or launch to an output (clocks, resets and
+# scan ports aside), found through the logic between them and the pins; their spread about the insertion
+# delay is the port skew
+proc is_register {master} { expr {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} }
+proc port_cone {net direction} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if {($direction eq "forward") == [$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if {[is_register $master]} { dict set found [string map {\\ ""} [$inst getName]] 1; continue }
+        if {[string match ICG* [$master getName]]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+          if {($direction eq "forward") == [$other isOutputSignal]} { lappend next [$other getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set port_registers {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![regexp {^(fe_|ls_|ring_in$|ring_shift$|ring_capture$|ring_update$|ring_out$)} $name] || [$port getNet] eq "NULL"} continue
+  set direction [expr {[$port getIoType] eq "INPUT" ? "forward" : "backward"}]
+  set port_registers [dict merge $port_registers [port_cone [$port getNet] $direction]]
+}
+
 set report [open $::env(REPORT) w]
 puts $report "Clock tree of [$block getName] ([expr {$routed ? "extracted wires" : "estimated wires"}]), times in ps"
 puts $report "Latency is the midpoint of the early and late arrival at each clock pin, the mean over registers is the\ninsertion delay, and skew is the spread of latencies. Macros are listed apart from the flops."
@@ -74,6 +111,7 @@ foreach clock [lmap c [all_clocks] { get_name $c }] {
     set flops {}
     set macros {}
     set slews {}
+    set ports {}
     array unset branch
     foreach sink $sinks {
       lassign $sink pin inst pin_name kind gate
@@ -81,12 +119,18 @@ foreach clock [lmap c [all_clocks] { get_name $c }] {
       if {$latency eq ""} { incr failures; continue }
       lappend [expr {$kind eq "macro" ? "macros" : "flops"}] $latency
       if {$kind eq "flop"} { lappend branch($gate) $latency }
+      if {$kind eq "flop" && [dict exists $port_registers [string map {\\ ""} $inst]]} { lappend ports $latency }
       lappend slews [pin_slew $pin $corner]
     }
     if {![llength $flops]} { puts $report "\n$clock at $corner: no register reached"; incr failures; continue }
     lassign [stats $flops] count low mean high skew
     puts $report [format "\n%s at %s: %d flops, insertion delay %.1f, latency %.1f to %.1f, skew %.1f, largest clock slew %.1f" \
       $clock $corner $count $mean $low $high $skew [tcl::mathfunc::max {*}$slews]]
+    if {[llength $ports]} {
+      lassign [stats $ports] count low port_mean high
+      puts $report [format "  %d port registers: latency %.1f to %.1f, port skew %.1f (largest offset from the insertion delay)" \
+        $count $low $high [expr {max($high - $mean, $mean - $low)}]]
+    }
     if {[llength $macros]} {
       lassign [stats $macros] count low mean high
       puts $report [format "  %d macros: latency %.1f to %.1f, %+.1f to %+.1f from the flops' insertion delay" \
