@@ -4,7 +4,8 @@
 CI_BUILD ?= build/ci
 CI_CONFIG := signoff/ossa_simt.toml
 
-CI_STEPS := model lane function eco1-function eco2-function gds-layers place equiv early floorplan gating vt
+CI_STEPS := model lane function eco1-function eco2-function g900-function gds-layers place equiv early floorplan gating vt \
+  g900-place
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -47,6 +48,11 @@ ci-eco2-function:
 	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/ossa_simt_eco2.toml --only lock,design,bench --out $(CI_BUILD)/signoff_eco2_function
 
+# the same on the 900 MHz grade's configuration: release 1.1's RTL and bench with clk at 1.111 ns
+ci-g900-function:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/ossa_simt_900.toml --only lock,design,bench --out $(CI_BUILD)/signoff_g900_function
+
 # self-test of the layer-by-layer GDS comparison on two small files, a planted wire among them
 ci-gds-layers:
 	BUILD_DIR=$(CI_BUILD)/gds_layers tests/gds_layers/run.sh
@@ -74,3 +80,7 @@ ci-gating: ci-place
 
 ci-vt: ci-place
 	python3 scripts/vt_share.py $(PLACE_DIR)/placed.def
+
+# the grade's synthesis and placement with its own constraints and settings, which stop as release 1.0's do
+ci-g900-place:
+	$(MAKE) --no-print-directory g900-place
