@@ -63,7 +63,7 @@ $(G900_FINAL)/setup_classes_%_ss.txt: scripts/setup_classes.tcl
 	mv $@.new $@
 
 # record of the grade: cells by kind and flavour, the views against release 1.1's, and the picture with the
-# cells that are not RVT marked
+# cells that are not RVT marked, flops and clock gates aside (all LVT or SLVT by rule)
 .PHONY: g900-census g900-views-diff g900-picture
 g900-census: g900-final
 	python3 scripts/cell_census.py $(G900_FINAL)/final.def --platform $(PLATFORM_DIR) | tee $(G900_FINAL)/census.txt
@@ -77,4 +77,11 @@ g900-picture: $(G900_FINAL)/g900.png
 
 $(G900_FINAL)/g900.png: $(G900_FINAL)/final.def scripts/floorplan_picture.py
 	python3 scripts/floorplan_picture.py --def $< --platform $(PLATFORM_DIR) \
-	  --mark-masters '.*_ASAP7_75t_(L|SL)' --mark-label "cells in LVT or SLVT" --output $@
+	  --mark-masters '(?!SDF|DFF|ICG|TAP|FILL|DECAP).*_ASAP7_75t_(L|SL)' --mark-label "logic in LVT or SLVT" --output $@
+
+# standard-cell leakage at SS on the workload run with SS parasitics, as for release 1.2
+.PHONY: g900-leakage
+g900-leakage: g900-views
+	SIGNOFF_CONFIG=$(G900_CONFIG) python3 scripts/power_ratio.py --corner SS --measure-only --runs workload \
+	  --netlist $(G900_VIEWS)/ossa_simt.v --spef $(G900_VIEWS)/ossa_simt_ss.spef --jobs 1 \
+	  --out $(G900_BUILD)/leakage_ss --reuse
