@@ -84,8 +84,8 @@ clock-report: $(FINAL_DIR)/clock_report.txt
 # two parts of make signoff that check one stage side by side do not meet on it.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)" | sha256sum; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1); echo "$(2)" | sha256sum; } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 # synthesis
