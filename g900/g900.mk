@@ -56,6 +56,14 @@ signoff-1.3: g900-final g900-views
 .PHONY: g900-setup-classes
 g900-setup-classes: $(G900_FINAL)/setup_classes_func_ss.txt $(G900_FINAL)/setup_classes_shift_ss.txt
 
+# the same classes on release 1.1's final layout at 1.25 ns, beside the grade's in its run record
+g900-setup-classes: $(ECO1_FINAL)/setup_classes_func_ss.txt
+
+$(ECO1_FINAL)/setup_classes_func_ss.txt: scripts/setup_classes.tcl
+	$(STAGE_ENV) CORNERS=ss LAYOUT_DB=$(ECO1_FINAL)/final.odb SPEF_FILE=$(ECO1_VIEWS)/ossa_simt_ss.spef \
+	  SDC_FILE=constraints/func.sdc REPORT=$@.new $(PNR) $< > $(@:.txt=.log) 2>&1
+	mv $@.new $@
+
 $(G900_FINAL)/setup_classes_%_ss.txt: scripts/setup_classes.tcl
 	$(STAGE_ENV) FLOW_SETTINGS=$(FLOW_DIR)/g900_settings.tcl CORNERS=ss LAYOUT_DB=$(G900_FINAL)/final.odb \
 	  SPEF_FILE=$(G900_VIEWS)/ossa_simt_ss.spef SDC_FILE=constraints/g900/$*.sdc REPORT=$@.new \

@@ -22,6 +22,30 @@ ossa_simt,setup_slack_ns,0.115021
 ossa_simt,synth_cells,53404
 ossa_simt,timed_endpoints,49382
 ossa_simt,wire_length_um,601714
+ossa_simt_900,bench_cycles,42947
+ossa_simt_900,bench_cycles_per_instruction,9.586
+ossa_simt_900,bench_idle_from_ns,1757.52
+ossa_simt_900,bench_idle_to_ns,3981.52
+ossa_simt_900,bench_ls_cycles_per_row,1
+ossa_simt_900,bench_partial_alt_from_ns,1754.18
+ossa_simt_900,bench_partial_alt_to_ns,100556
+ossa_simt_900,bench_partial_half_from_ns,1763.08
+ossa_simt_900,bench_partial_half_to_ns,60661.3
+ossa_simt_900,bench_workload_from_ns,1873.06
+ossa_simt_900,bench_workload_to_ns,48701.7
+ossa_simt_900,cell_area_um2,10106.5
+ossa_simt_900,core_area_um2,37635.1
+ossa_simt_900,die_area_um2,39366
+ossa_simt_900,excepted_endpoints,592
+ossa_simt_900,exceptions,19
+ossa_simt_900,hold_slack_ns,0.012005
+ossa_simt_900,max_delays_ns,1.111
+ossa_simt_900,period_ns,1.111
+ossa_simt_900,power_mw,53.4987
+ossa_simt_900,setup_slack_ns,0.024782
+ossa_simt_900,synth_cells,54172
+ossa_simt_900,timed_endpoints,51566
+ossa_simt_900,wire_length_um,630479
 ossa_simt_eco1,bench_cycles,43000
 ossa_simt_eco1,bench_cycles_per_instruction,9.598
 ossa_simt_eco1,bench_idle_from_ns,1756.88
