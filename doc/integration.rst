@@ -511,6 +511,104 @@ Power is measured as for the earlier releases, on release 1.2's netlist with rel
 
 For the 192 blocks of the GPU the standard cells' leakage at SS falls from 200.6 mW to 74.8 mW.
 
+Release 1.3
+-----------
+
+Release 1.3 is a 900 MHz grade of release 1.1: the same function and bench, implemented again from synthesis
+with ``clk`` at 1.111 ns. ``make g900-views`` builds its views under ``build/g900/views``, and the committed
+LEF, Liberty and SDC files are in ``views/g900``. The figures below are those of the grade's sign-off run and
+of ``make g900-views-diff`` (``runs/g900_views_ss.txt``, ``runs/g900_views_ff.txt``,
+``runs/g900_views_lef.txt``), on the layout of the run record of the 900 MHz grade.
+
+What stays as it was: the outline, every pin's shape, layer and place, and the pin order on each edge (the
+sign-off command's frozen check holds them to release 1.0's floorplan, which release 1.1 kept), the keep-out,
+the power grid and its feed points, the macros' places and orientations, and the scan chains' count and
+lengths (16 on ``clk`` of 738 or 739 flops, one on ``ring_clk`` of 177). The LEF's pins are equal to release
+1.1's; the LEF differs only in its obstruction, which covers the RVT implant layers too (``LAYER RVTN`` and
+``LAYER RVTP`` over the whole block), as release 1.2's does. ``ring_clk``, the scan shift mode and the port
+budgets are the chip's and do not change.
+
+What changes for the chip:
+
+- ``clk`` runs at 1.111 ns. The SS model's minimum period of ``clk`` is 1,086.0 ps (release 1.1: 1,148.8 ps)
+  and the FF model's 628.8 ps (663.5 ps), so a chip that times the part from these views accepts 900 MHz
+  (``make g900-minimum-period``).
+- Every register, cell and wire was placed and routed again, so every port arc moves. The table gives the
+  worst figure of each interface, each table read at 20 ps of input and clock slew and the port's load (8 fF
+  on ``ls_*`` outputs, else 4 fF); the files above give it port by port.
+
+.. list-table:: Worst port figures of the timing models, release 1.1 against release 1.3 (ps, fF)
+   :header-rows: 1
+   :widths: 16 26 14 14 14 14
+
+   * - Ports
+     - Figure
+     - 1.1 SS
+     - 1.3 SS
+     - 1.1 FF
+     - 1.3 FF
+   * - ``fe_*``
+     - setup / hold
+     - 237.5 / 247.9
+     - 204.7 / 239.7
+     - 124.8 / 148.5
+     - 93.2 / 150.1
+   * - ``fe_*``
+     - clock to output
+     - 649.7
+     - 684.8
+     - 353.7
+     - 386.4
+   * - ``ls_*``
+     - setup / hold
+     - 111.8 / 221.6
+     - 13.9 / 229.3
+     - 52.6 / 138.7
+     - 6.5 / 151.1
+   * - ``ls_*``
+     - clock to output
+     - 648.8
+     - 593.0
+     - 358.7
+     - 339.4
+   * - ``ring_*``
+     - setup / hold
+     - -7.0 / 72.8
+     - 26.3 / 86.4
+     - -11.2 / 52.9
+     - -8.4 / 66.9
+   * - ``ring_out``
+     - clock to output
+     - 370.4
+     - 612.8
+     - 207.3
+     - 331.8
+   * - inputs
+     - largest pin capacitance (``scan_en`` aside)
+     - 19.4
+     - 16.3
+     - 19.4
+     - 16.3
+   * - ``clk``, ``ring_clk``
+     - pin capacitance
+     - 11.6, 9.9
+     - 12.8, 11.1
+     - 12.0, 10.3
+     - 13.3, 11.5
+
+  The arcs count from the clock pin, so they carry the block's own insertion delay: at SS ``clk`` reaches
+  its registers after 347.0 ps with 27.7 ps of skew (release 1.1: 334.8 ps and 25.9 ps), and the registers on
+  port paths lie within 11.4 ps of that mean; ``ring_clk`` after 237.8 ps (about 180 ps), since its
+  registers were placed again too. The ``ring_out`` arc is 242 ps longer for the same reason, against a
+  budget of 4.5 ns. ``scan_en`` enters its buffer tree at 42.2 fF (17.2 fF).
+- Hold inside the block is +12.0 ps at FF (release 1.1: +12.4 ps), setup +24.8 ps at SS at 1.111 ns.
+- Power rises with the clock: 53.50 mW in the sign-off's power check (release 1.1: 47.97 mW at 800 MHz),
+  leakage 1.2544 mW (1.2794 mW), and the static drop 2.58% on the worst rail with the macros' placeholder
+  power raised to 2.25 mW and 0.5625 mW (2.35% at 2.0 mW and 0.5 mW). The power ratios of the project's own
+  check are 0.056 at idle and 0.389 and 0.351 at partial load (release 1.1: 0.064, 0.388 and 0.350), with
+  10.38 mW of standard-cell workload power at TT (9.50 mW). The standard cells leak 0.785 mW at SS on the
+  workload (``make g900-leakage``; release 1.1: 1.045 mW), 150.7 mW over the GPU's 192 blocks (200.6 mW).
+
 Estimates
 ---------
 

@@ -38,7 +38,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.25 ns.
+     - Core clock, 1.25 ns (1.111 ns in release 1.3, the 900 MHz grade).
    * - ``rst_n``
      - in
      - 1

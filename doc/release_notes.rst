@@ -1,6 +1,43 @@
 Ossa-SIMT release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is a 900 MHz grade of release 1.1: release 1.1's RTL and bench, implemented again from synthesis
+with ``clk`` at 1.111 ns, on release 1.0's outline and with every pin, its layer and the pin order as release
+1.1 has them, so that chip integration swaps the views and nothing else. The RTL is unchanged. The logic maps
+to RVT unless its paths need LVT or SLVT, and the flops and the clock tree stay LVT or faster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Constraints of both modes with every crossing bound at 1.111 ns, settings, make rules
+     - ``constraints/g900``, ``flow/g900_settings.tcl``, ``g900/g900.mk`` and ``g900/design.json``
+       (``make g900-final``, ``make g900-views``)
+   * - Sign-off configuration
+     - ``signoff/ossa_simt_900.toml``; review rows G1 to G5 in ``doc/design_review.rst``
+   * - Hand-off views: LEF, Liberty at SS and FF, SDC of each mode (built: GDS, netlist, SPEF)
+     - ``views/g900`` (``make g900-views-commit``); the SS and FF models against release 1.1's in
+       ``runs/g900_views_ss.txt`` and ``runs/g900_views_ff.txt``, the LEF in ``runs/g900_views_lef.txt``
+       (``make g900-views-diff``)
+   * - Run record
+     - ``runs/speed_grade.rst``, ``runs/release.rst``
+
+The first attempt closed at 1.111 ns, so no second attempt and no RTL change were made. The sign-off run
+(``make signoff-1.3 SIGNOFF_ARGS=--record``, run t1) ends in SIGNOFF PASS with 31 checks and nothing pending,
+and the project's own checks pass. Setup is +24.8 ps at SS (release 1.1: +96.5 ps at 1.25 ns) and hold
++12.0 ps at FF (+12.4 ps). The SS timing model gives ``clk`` a minimum period of 1,086.0 ps, so the chip can
+time the part at 900 MHz from it. Power is 53.50 mW (goal 54.9 mW), leakage at TT 1.2544 mW (goal 1.2794 mW,
+release 1.1's), the static drop 2.58%, and the standard cells are 61.0% RVT, 33.4% LVT and 5.65% SLVT (95.7%
+LVT and 4.30% SLVT in release 1.1). The bench gives 9.586 cycles per warp instruction, as release 1.1's RTL
+does at the grade's clocks, and one load-store row a cycle. Every port arc of the timing models moves, since
+the block was laid out again; the pins and the LEF's pins do not (integration notes, section Release 1.3).
+The release run and a clean clone's ``make signoff`` of all four releases are recorded in ``runs/release.rst``.
+
 Release 1.2
 -----------
 

@@ -482,6 +482,12 @@ The modes are ``func`` (both clocks at their periods, ``scan_en`` low) and ``shi
 ``ring_clk`` at 10 ns, ``scan_en`` high). The functional ports keep their budgets in ``shift``, and the scan
 ports carry no function in ``func``.
 
+Release 1.3 is a 900 MHz grade of release 1.1: the same function at the ports and inside, with ``clk`` at
+1.111 ns. ``ring_clk``, the scan shift mode and the port budgets stay as they are, since they belong to the
+chip, so the paths from and to the ports have 139 ps less room inside the block. Every crossing bound of the
+grade is 1.111 ns in both modes (``constraints/g900``). Measured in ``clk`` cycles, the grade's latencies and
+rates are release 1.1's.
+
 Clock tree
 ~~~~~~~~~~
 

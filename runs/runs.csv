@@ -49,3 +49,8 @@ eco2-t1,b5d0b30+ 2026-12-20,sign-off (full) FAIL: electrical (six D pins at 326 
 eco2-t2,0f94110 2026-12-20,sign-off (full) OPEN with --record: leakage goal open (1.2009 mW; goal 0.6397); own checks pass,0.024,0.000,0.014,0,0,10140
 eco2-t2r,cd97fa1 2026-12-21,release run (full with faults) FAIL: goals (leakage_power_mw 1.2009; goal 0.6397; open item not admitted at a release); 31 checks pass,0.024,0.000,0.014,0,0,10140
 run-13,6393f89 clean clone 2026-12-21,make signoff: release 1.0 part (full) PASS; release 1.1 part (full) PASS; release 1.2 part (full) OPEN: leakage goal (its figures),0.024,0.000,0.014,0,0,10140
+g900-b0,330511d 2026-12-21,bench of release 1.1's RTL with clk at 1.111 ns (sign-off --only bench on the grade's configuration) PASS: 9.586 cycles per warp instruction,,,,,,
+g900-g1-place,330511d+ 2026-12-21,900 MHz grade: placement (ideal clocks),0.039,0.000,,,,9449
+g900-g1,0b909f0 2026-12-21,900 MHz grade: final layout (ECO on extracted wires; fill; GDS),0.025,0.000,0.012,0,0,10106
+g900-s1,9847db7 2026-12-21,900 MHz grade: sign-off (full) FAIL: record only (no recorded figures yet); 31 checks pass with goals and faults 8 of 8; own checks pass,0.025,0.000,0.012,0,0,10106
+g900-t1,8c9c93c 2026-12-21,900 MHz grade: sign-off (full) PASS with --record; 31 checks; own checks pass,0.025,0.000,0.012,0,0,10106
