@@ -251,7 +251,8 @@ signoff:
 	  test $$status -eq 0
 	$(MAKE) -j2 -k $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
-signoff-layouts: final views eco1 eco1-views eco2 eco2-views $(ECO2_FINAL)/gds_layers.txt g900-final g900-views
+signoff-layouts: final views eco1 eco1-views eco2 eco2-views $(ECO2_FINAL)/gds_layers.txt g900-final g900-views \
+  $(G900_VIEWS)/ossa_simt_shift_pins.sdc
 
 $(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
 	@start=$$(date +%s); status=0; $(MAKE) signoff-$* CHECKS_OUT=build/checks/part_$* || status=1; \

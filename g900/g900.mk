@@ -44,7 +44,7 @@ g900-check: g900-final
 
 # sign-off of release 1.3: the command with the grade's configuration, then the project's own checks on the
 # grade's layout, with release 1.1's RTL and bench
-signoff-1.3: g900-final g900-views
+signoff-1.3: g900-final g900-views $(G900_VIEWS)/ossa_simt_shift_pins.sdc
 	status=0; $(SIGNOFF) $(G900_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(G900_BUILD)/signoff.log || status=1; \
 	$(MAKE) g900-check g900-minimum-period || status=1; \
 	SIGNOFF_CONFIG=$(G900_CONFIG) $(MAKE) -k checks CHECKS_NETLIST=$(G900_VIEWS)/ossa_simt.v \
