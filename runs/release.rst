@@ -307,3 +307,70 @@ The cause of that change was not traced; the sign-off command's figure is the on
 ``make ci`` on a clean clone of 5c2e6d5 (``.ci/run`` with an empty home) passed 12 steps and failed none in
 17 minutes 22 seconds, beside run 13. The two new steps are release 1.2's lock, design and bench checks and the
 self-test of the GDS layer comparison and the threshold-layer check.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 8c9c93c: the 900 MHz grade's first attempt (run record Release 1.3), its layout signed
+off in run t1, its figures recorded in ``runs/signoff.csv`` and its views under ``views/g900``. On a new
+machine the grade was built again from synthesis in the working tree (``make g900-final g900-views``; the
+views came out byte for byte equal to those committed), a release run took every check of the sign-off
+command on it, and a clean clone built all four releases from RTL with ``make signoff``, following the README
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 12 38
+
+   * - Run
+     - Command
+     - Time
+     - Verdict
+   * - t1
+     - ``make signoff-1.3 SIGNOFF_ARGS=--record`` in the working tree, from the built layout
+     - 4,810 s (with the own checks)
+     - SIGNOFF PASS, 31 checks; record not compared (written). Own checks: 147 floorplan and scan targets
+       (utilization reported), the SS model's minimum period, gating, SLVT, power ratios, scan shift and
+       four-state all pass.
+   * - t1r
+     - ``signoff run signoff/ossa_simt_900.toml --release``, on the layout built again, working tree equal
+       to 4ccf7bb
+     - 3,717 s
+     - SIGNOFF PASS, 32 checks: goals 8 of 8, record 26 of 26, faults 9 of 9 (the release-only fault among
+       them). Excerpt in ``runs/g900_signoff_t1r.txt``.
+   * - 14
+     - ``git clone`` of 4ccf7bb, then ``make signoff`` with an empty home
+     - stopped
+     - Not a verdict on the design. The layouts and views of the four releases took 1,188 s. The parts of
+       releases 1.0 and 1.1 then started together, each sign-off command taking every core, and 6 minutes
+       later, with both early in their extraction, timing and layout checks (47.8 GB resident), the kernel
+       killed release 1.1's command for want of memory. That part ended in failure at 2,016 s with no
+       verdict from the command (its own checks ran on, and the last of them, the scan shift and four-state
+       runs, passed). Release 1.0's command had ended in SIGNOFF PASS (30 checks, record 25 of 25) when the
+       run was stopped. Commit 421ee1d then gave each part's command four cores.
+
+Run t1r ran beside the CI run below for its first 12 minutes and alone after that. Its figures equal those
+recorded by run t1 (record 26 of 26): setup +24.8 ps at SS, hold +12.0 ps at FF, 53.50 mW, 10,106 um2 of
+cells.
+
+``make g900-views-check g900-views-timing`` read the grade's views back in the working tree, one mode or mode
+and corner a session (``build/g900/views/readback.log``, ``timing.log``):
+
+.. code-block:: text
+
+   timer func: READBACK PASS: build/g900/views
+   timer shift: READBACK PASS: build/g900/views
+   layout func: READBACK PASS: build/g900/views
+   layout shift: READBACK PASS: build/g900/views
+   func ss: readback: SDC func at ss: worst setup slack 25.1 ps, worst hold slack 31.5 ps
+   func ff: readback: SDC func at ff: worst setup slack 189.5 ps, worst hold slack 12.3 ps
+   shift ss: readback: SDC shift at ss: worst setup slack 627.9 ps, worst hold slack 31.5 ps
+   shift ff: readback: SDC shift at ff: worst setup slack 842.1 ps, worst hold slack 12.3 ps
+
+Every mode and corner has 0 unconstrained endpoints. The open timer reads setup 0.3 ps better than the
+sign-off command at SS, on the same SPEF.
+
+``make ci`` on a clean clone of 4ccf7bb (``.ci/run`` with an empty home) passed 14 steps and failed none in
+12 minutes 13 seconds, beside run t1r. A first try with an empty environment, not only an empty home, failed
+7 steps at once: without ``FLOW_HOME`` the flow finds no kit libraries. CI runs with the machine's
+environment, which sets it.
