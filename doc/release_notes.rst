@@ -36,7 +36,11 @@ release 1.1's), the static drop 2.58%, and the standard cells are 61.0% RVT, 33.
 LVT and 4.30% SLVT in release 1.1). The bench gives 9.586 cycles per warp instruction, as release 1.1's RTL
 does at the grade's clocks, and one load-store row a cycle. Every port arc of the timing models moves, since
 the block was laid out again; the pins and the LEF's pins do not (integration notes, section Release 1.3).
-The release run and a clean clone's ``make signoff`` of all four releases are recorded in ``runs/release.rst``.
+The release run (``signoff run signoff/ossa_simt_900.toml --release``, run t1r) ends in SIGNOFF PASS with 32
+checks, faults 9 of 9 and the recorded figures met, on the layout built again from synthesis on another
+machine. A clean clone's ``make signoff`` (run 15) builds all four releases from RTL in 2 hours 18 minutes and ends releases
+1.0, 1.1 and 1.3 in SIGNOFF PASS and release 1.2 in SIGNOFF OPEN on its listed leakage goal, with the own
+checks passing in every part (``runs/release.rst``).
 
 Release 1.2
 -----------

@@ -348,10 +348,31 @@ alone.
        verdict from the command (its own checks ran on, and the last of them, the scan shift and four-state
        runs, passed). Release 1.0's command had ended in SIGNOFF PASS (30 checks, record 25 of 25) when the
        run was stopped. Commit 421ee1d then gave each part's command four cores.
+   * - 15
+     - ``git clone`` of 421ee1d, then ``make signoff`` with an empty home: all four releases from RTL, layout
+       to GDS and views, then the parts two at a time, each with the sign-off command on four cores and the
+       own checks
+     - 8,274 s
+     - Release 1.0 part SIGNOFF PASS, 30 checks (lock not applicable outside the project's home), record
+       25 of 25; release 1.1 part SIGNOFF PASS, 31 checks (lock likewise), record 26 of 26; release 1.2 part
+       SIGNOFF OPEN, 30 checks pass (lock likewise), record 26 of 26, open: goals (``leakage_power_mw``,
+       listed in ``signoff/pending``); release 1.3 part SIGNOFF PASS, 31 checks (lock likewise), goals 8 of
+       8, faults 8 of 8, record 26 of 26. Own checks pass in all four parts; ``make signoff`` exits 0.
 
-Run t1r ran beside the CI run below for its first 12 minutes and alone after that. Its figures equal those
-recorded by run t1 (record 26 of 26): setup +24.8 ps at SS, hold +12.0 ps at FF, 53.50 mW, 10,106 um2 of
-cells.
+In run 15 the layouts and views of the four releases took 1,234 s, one after another. The parts then ran two
+at a time: release 1.0's took 3,770 s and release 1.1's 4,083 s, side by side; release 1.2's (3,140 s) and
+release 1.3's (2,956 s) started as those ended. With four cores each, a part's sign-off command took 2,252 to
+2,830 s (release 1.0's 2,776 s, against 1,433 s on every core in run 14), and the own checks took the rest,
+the power runs the longest. Memory in use, sampled every 20 s, peaked at 27.4 GB. The clone's release 1.3
+layout (``final.def``) is byte for byte that of the working tree from which run t1r was made, and the views
+of all four releases that the clone built equal those committed (``views``, ``views/eco1``, ``views/eco2``,
+``views/g900``). Its release 1.3 part gave the same figures as run t1 (record 26 of 26; setup +24.8 ps, hold
++12.0 ps, 53.50 mW), the SS model's minimum period of ``clk`` at 1,086.0 ps, 99.62% of flops gated, 5.65%
+SLVT, the power ratios 0.389 and 0.351 in the partial runs, and a pattern of 803 bits through all 17 chains.
+
+Run t1r ran beside the CI runs below for most of its first 20 minutes and beside the layouts of run 14 for
+its last 5. Its figures equal those recorded by run t1 (record 26 of 26): setup +24.8 ps at SS, hold
++12.0 ps at FF, 53.50 mW, 10,106 um2 of cells.
 
 ``make g900-views-check g900-views-timing`` read the grade's views back in the working tree, one mode or mode
 and corner a session (``build/g900/views/readback.log``, ``timing.log``):

@@ -56,3 +56,4 @@ g900-s1,9847db7 2026-12-21,900 MHz grade: sign-off (full) FAIL: record only (no 
 g900-t1,8c9c93c 2026-12-21,900 MHz grade: sign-off (full) PASS with --record; 31 checks; own checks pass,0.025,0.000,0.012,0,0,10106
 g900-t1r,4ccf7bb 2026-12-21,900 MHz grade: release run (full with faults) PASS; 32 checks; layout built again on a new machine,0.025,0.000,0.012,0,0,10106
 run-14,4ccf7bb clean clone 2026-12-21,make signoff stopped: out of memory killed release 1.1's sign-off command with two parts at once (release 1.0 part PASS),,,,,,
+run-15,421ee1d clean clone 2026-12-21,make signoff: release 1.0 part PASS; release 1.1 part PASS; release 1.2 part OPEN: leakage goal; release 1.3 part (full) PASS (its figures),0.025,0.000,0.012,0,0,10106

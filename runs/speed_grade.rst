@@ -190,7 +190,13 @@ goals 8 of 8, faults 8 of 8, and the record check wrote the 24 figures to ``runs
 147 floorplan and scan targets with the utilization reported (54.57%), the SS model's minimum period of
 ``clk`` at 1,086.0 ps, 99.62% of flops gated, 5.65% SLVT, the power ratios 0.056, 0.389 and 0.351, a
 pattern of 803 bits through all 17 chains, and the four-state run. It took 4,810 s in all, beside the CI run
-and the leakage run for its first half and the release run for its second.
+and the leakage run for its first half and, for its second, a first release run that did not end, since its
+machine was shut down.
+
+The release run (t1r) was made on the layout built again from synthesis on another machine, whose views
+equal those committed: SIGNOFF PASS with 32 checks, faults 9 of 9, and its figures equal to run t1's. It and
+the clean clone's ``make signoff`` of all four releases (run 15) are recorded in the release runs' record,
+section Release 1.3.
 
 .. code-block:: text
 
