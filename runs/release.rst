@@ -395,3 +395,6 @@ sign-off command at SS, on the same SPEF.
 12 minutes 13 seconds, beside run t1r. A first try with an empty environment, not only an empty home, failed
 7 steps at once: without ``FLOW_HOME`` the flow finds no kit libraries. CI runs with the machine's
 environment, which sets it.
+
+On a new machine, ``make ci`` on a clean clone of c6f945d (``.ci/run`` with an empty home, the packages
+installed from nothing) passed 14 steps and failed none in 14 minutes 55 seconds, with no other run beside it.
