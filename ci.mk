@@ -5,7 +5,7 @@ CI_BUILD ?= build/ci
 CI_CONFIG := signoff/ossa_simt.toml
 
 CI_STEPS := model lane function eco1-function eco2-function g900-function gds-layers place equiv early floorplan gating vt \
-  g900-place
+  g900-place docs constraint-pairs
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -84,3 +84,17 @@ ci-vt: ci-place
 # the grade's synthesis and placement with its own constraints and settings, which stop as release 1.0's do
 ci-g900-place:
 	$(MAKE) --no-print-directory g900-place
+
+# The apt package python3-docutils serves the system's Python, which PATH may put behind another python3, so
+# the docs step takes the first of the two that imports docutils.
+CI_DOCS_PYTHON = $(shell python3 -c 'import docutils' 2>/dev/null && echo python3 || echo /usr/bin/python3)
+
+# reStructuredText of the README and the run records, after a self-test on a README that lost a table's directive
+ci-docs:
+	BUILD_DIR=$(CI_BUILD)/docs PYTHON=$(CI_DOCS_PYTHON) tests/docs/run.sh
+	$(CI_DOCS_PYTHON) scripts/rst_check.py README.rst runs/*.rst
+
+# the grade's constraints against release 1.0's, after a self-test on planted copies
+ci-constraint-pairs:
+	BUILD_DIR=$(CI_BUILD)/constraint_pairs tests/constraint_pairs/run.sh
+	python3 scripts/sdc_pair_check.py --base constraints --grade constraints/g900

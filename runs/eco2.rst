@@ -1,5 +1,5 @@
 Release 1.2: leakage recovery by threshold swaps on release 1.1's final layout
-=============================================================================
+==============================================================================
 
 Release 1.1 signs off with +96.5 ps of setup slack at SS, yet 95.7% of its standard cells are LVT, 4.30% SLVT
 and none RVT. In the kit's Liberty an RVT cell leaks about a tenth of its LVT twin at TT and an SLVT cell
