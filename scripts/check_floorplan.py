@@ -68,6 +68,11 @@ def read_settings(path):
     return settings
 
 
+def spare_tie_net(name, prefix):
+    """The tie net of a spare's cluster: spare_c07_nand2 is held by spare_c07_tie."""
+    return prefix + name[len(prefix):].split("_", 1)[0] + "_tie"
+
+
 def read_lefs(paths):
     cells = {}
     for path in paths:
@@ -476,6 +481,8 @@ class Netlist:
 def check_chains(design, cells, settings, report):
     netlist = Netlist(design, cells)
     flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    prefix = settings.get("spare_prefix")
+    spares = {name for name in flops if prefix and name.startswith(prefix)}
     others = [name for name, c in design["components"].items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     report.check(not others, "every flop is a scan flop" + (f" ({len(others)} are not, such as {others[0]})" if others else ""))
     seen = set()
@@ -524,11 +531,15 @@ def check_chains(design, cells, settings, report):
         elif data and netlist.master(data[0]).startswith("SDF"):
             first_stage = netlist.source(data[0], "CLK") != ("PIN", clock)
         report.check(not first_stage, f"chain {index} does not end on a synchronizer's first stage ({last})")
-    report.check(len(seen) == len(flops), f"all {len(flops)} scan flops are on a chain ({len(seen)})")
+    if prefix is None:
+        report.check(len(seen) == len(flops), f"all {len(flops)} scan flops are on a chain ({len(seen)})")
+    else:
+        check_spare_flops(netlist, flops, spares, seen, prefix, report)
 
     # scan_en reaches every scan enable through a tree of buffers of bounded fanout
     fanout = int(settings.get("scan_enable_fanout", "0"))
-    enables = [(name, "SE") for name, c in design["components"].items() if re.match(r"(SDF|ICG)", c["master"])]
+    enables = [(name, "SE") for name, c in design["components"].items()
+               if re.match(r"(SDF|ICG)", c["master"]) and name not in spares]
     wrong = [f"{name}/{pin}" for name, pin in enables if netlist.source(name, pin) != ("PIN", "scan_en")]
     report.check(not wrong, f"scan_en drives all {len(enables)} scan enables through buffers"
                  + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
@@ -541,10 +552,27 @@ def check_chains(design, cells, settings, report):
         report.check(max(core) - min(core) <= 1, f"clk chains balanced within one flop ({min(core)} to {max(core)})")
 
 
+def check_spare_flops(netlist, flops, spares, seen, prefix, report):
+    """Spare flops stay off the chains with every input on their cluster's tie net; the others are all on one."""
+    functional = flops - spares
+    report.check(bool(prefix), f"settings give a spare_prefix ({prefix!r})")
+    chained = sorted(seen & spares)
+    report.check(not chained, f"{len(spares)} spare flops ({prefix}*), set apart from the scan flops, are on no chain"
+                 + (f" ({len(chained)} on one, such as {chained[0]})" if chained else ""))
+    loose = [f"{name}/{pin}" for name in sorted(spares) for pin in ("SI", "SE", "D", "CLK")
+             if netlist.pin_net.get((name, pin)) != spare_tie_net(name, prefix)]
+    report.check(not loose, "the spare flops' SI, SE, D and CLK are on their cluster's tie net"
+                 + (f" ({len(loose)} off it, such as {loose[0]})" if loose else ""))
+    off = sorted(functional - seen)
+    report.check(not off, f"all {len(functional)} scan flops are on a chain ({len(seen - spares)})"
+                 + (f"; {len(off)} off every chain, such as {off[0]}" if off else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True, action="append",
-                        help="the flow's settings (flow/settings.tcl); a second file is read over the first")
+                        help="the flow's settings (flow/settings.tcl); a second file is read over the first, and a "
+                        "file that sets spare_prefix sets the spare flops apart from the chains")
     parser.add_argument("--outline-of-release", action="store_true",
                         help="the outline was fixed on an earlier release's netlist, so the starting utilization "
                         "is reported and not held to its target")

@@ -8,6 +8,7 @@ import sys
 
 import liberty
 import netlist
+from check_floorplan import read_settings
 
 TARGET = 0.90
 SEPARATORS = re.compile(r"[./](?![^\[]*\])")
@@ -27,9 +28,14 @@ def main():
     parser.add_argument("--top", help="top module (default: the one that nothing instantiates)")
     parser.add_argument("--liberty", action="append", help="Liberty file (default: the kit's typical files)")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels in the groups of ungated flops")
+    parser.add_argument("--spares", metavar="SETTINGS_FILE",
+                        help="spare settings (spare_prefix): spare flops are counted apart, their clock tied low")
     options = parser.parse_args()
 
     try:
+        prefix = read_settings(options.spares).get("spare_prefix") if options.spares else None
+        if options.spares and not prefix:
+            raise ValueError("%s gives no spare_prefix" % options.spares)
         library = liberty.Library(options.liberty or liberty.kit_files())
         design = netlist.read_verilog(options.netlist, options.top)
     except (OSError, ValueError, netlist.NetlistError) as error:
@@ -55,6 +61,16 @@ def main():
         if direction == "input":
             for net in nets:
                 port_nets[net] = name
+
+    def clock_nets(flop):
+        return [net for pin in dict.fromkeys(library.clock_pins(flop.type)) for net in flop.pins.get(pin, [])]
+
+    def tied_low(net):
+        cell = drivers.get(net)
+        if cell is None:
+            return design.constants.get(net) == "0"
+        functions = library.cells[cell.type]["functions"]
+        return any(functions.get(pin) == "0" and net in nets for pin, nets in cell.pins.items())
 
     # clock path of every flop
     def clock_source(net):
@@ -82,6 +98,15 @@ def main():
 
     flops = [cell for cell in design.cells if library.kind(cell.type) == "flop"]
     latches = [cell for cell in design.cells if library.kind(cell.type) == "latch"]
+    spares = []
+    clocked_spares = []
+    if prefix:
+        spares = [flop for flop in flops if flop.path.startswith(prefix)]
+        flops = [flop for flop in flops if not flop.path.startswith(prefix)]
+        for flop in spares:
+            nets = clock_nets(flop)
+            if len(nets) != 1 or not tied_low(nets[0]):
+                clocked_spares.append(flop)
     if not flops:
         print("gated_share: FAIL: the netlist holds no flop")
         return 1
@@ -106,6 +131,13 @@ def main():
     print("gated_share: %d flops, %d gated, %d ungated" % (len(flops), gated, len(ungated)))
     if latches:
         print("gated_share: %d latch cells left out of the count" % len(latches))
+    if prefix:
+        print("gated_share: %d spare flops (%s*) left out of the count: %d unclocked spares, clock pin tied low"
+              % (len(spares), prefix, len(spares) - len(clocked_spares)))
+    for flop in clocked_spares[:10]:
+        nets = clock_nets(flop)
+        source = clock_source(nets[0]) if len(nets) == 1 else ("an unconnected", "clock pin")
+        print("gated_share: spare flop %s has its clock from %s %s" % (flop.path, *source))
     for source, count in sources.most_common():
         print("gated_share: ungated clock from %s: %d" % (source, count))
     groups = collections.Counter(hierarchy_group(flop.path, options.depth) for flop in ungated)
@@ -117,6 +149,9 @@ def main():
     print("gated_share: %s: %.2f%% of flops gated (target at least %.0f%%)" % (verdict, 100 * share, 100 * TARGET))
     if verdict == "FAIL":
         print("gated_share: the gated share misses its target")
+    if clocked_spares:
+        print("gated_share: FAIL: %d spare flops have a clock pin that is not tied low" % len(clocked_spares))
+        return 1
     return 0 if verdict == "PASS" else 1
 
 

@@ -13,6 +13,7 @@ import cell_models
 import liberty
 import netlist
 import project
+from check_floorplan import read_settings, spare_tie_net
 
 ROOT = project.ROOT
 CHAINS = 17
@@ -235,6 +236,27 @@ def expected_outputs(stages, parities, inputs):
     return outputs
 
 
+def check_spare_flops(design, spares, on_chain, prefix):
+    """Spare flops on no chain, with SI, SE, D and CLK on their cluster's tie net."""
+    chained = [cell for cell in spares if id(cell) in on_chain]
+    loose = []
+    for cell in spares:
+        tie = spare_tie_net(cell.path, prefix)
+        for pin in ("SI", "SE", "D", "CLK"):
+            nets = cell.pins.get(pin) or []
+            if len(nets) != 1 or design.net_name(nets[0]) != tie:
+                loose.append("%s/%s is on %s, not %s" % (cell.path, pin, ", ".join(map(design.net_name, nets))
+                                                         or "no net", tie))
+    print("scan_shift: %d spare flops (%s*) set apart from the chains" % (len(spares), prefix))
+    for cell in chained[:10]:
+        print("scan_shift: spare flop on a chain: %s (%s)" % (cell.path, cell.type))
+    for text in loose[:10]:
+        print("scan_shift: spare flop pin %s" % text)
+    if chained or loose:
+        raise ChainError("%d spare flops are on a chain and %d of their SI, SE, D and CLK pins are off their "
+                         "cluster's tie net" % (len(chained), len(loose)))
+
+
 def main():
     setup = project.load()
     parser = argparse.ArgumentParser(description=__doc__)
@@ -243,6 +265,8 @@ def main():
     parser.add_argument("--liberty", action="append", help="Liberty file (default: the kit's typical files)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", help="work folder (default build/checks/scan/FOLDER_NETLIST)")
+    parser.add_argument("--spares", metavar="SETTINGS_FILE",
+                        help="spare settings (spare_prefix): spare flops are held off the chains, inputs tied")
     options = parser.parse_args()
 
     netlist_path = Path(os.path.abspath(options.netlist))
@@ -250,9 +274,14 @@ def main():
     work = Path(os.path.abspath(options.out or default))
     work.mkdir(parents=True, exist_ok=True)
     try:
-        absent = project.missing([netlist_path] + setup.macro_models)
+        absent = project.missing([netlist_path] + setup.macro_models + ([options.spares] if options.spares else []))
         if absent:
             raise ChainError("missing input: %s" % ", ".join(absent))
+        prefix = None
+        if options.spares:
+            prefix = read_settings(options.spares).get("spare_prefix")
+            if not prefix:
+                raise ChainError("%s gives no spare_prefix" % options.spares)
         library = liberty.Library(options.liberty or liberty.kit_files())
         design = netlist.read_verilog([netlist_path], options.top)
         tracer = Tracer(design, library)
@@ -284,6 +313,10 @@ def main():
             print("scan_shift: chain %2d on %-8s %5d flops (%d on the falling edge), %d inverters"
                   % (index, wanted, len(stages), falling_count, sum(parities)))
         flops = [cell for cell in design.cells if library.kind(cell.type) == "flop"]
+        if prefix:
+            spares = [cell for cell in flops if cell.path.startswith(prefix)]
+            flops = [cell for cell in flops if not cell.path.startswith(prefix)]
+            check_spare_flops(design, spares, on_chain, prefix)
         off_chain = [cell for cell in flops if id(cell) not in on_chain]
         if off_chain:
             for cell in off_chain[:10]:
