@@ -232,31 +232,32 @@ include scripts/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include g900/g900.mk
+include g900/spare.mk
 
 # Sign-off from the final layout and views: the command in full, then the project's own checks, which run
 # even when the command fails. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# make signoff signs off the four releases: release 1.0, its ECO release 1.1, release 1.1's threshold swaps
-# release 1.2, and the 900 MHz grade release 1.3. The layouts and views of all four are built first, in one
-# make, since each ECO starts from the release before it and the grade reads release 1.1's patched sources and
-# release 1.0's floorplan. The parts then run two at a time, each to its own verdict and own checks in a work
+# make signoff signs off the five releases: release 1.0, its ECO release 1.1, release 1.1's threshold swaps
+# release 1.2, the 900 MHz grade release 1.3, and release 1.4, the grade with spare cells. The layouts and views
+# of all five are built first, in one make, since each ECO starts from the release before it, the grade reads
+# release 1.1's patched sources and release 1.0's floorplan, and release 1.4 starts from the grade's layout. The parts then run two at a time, each to its own verdict and own checks in a work
 # folder of its own, and make signoff fails if any part does. Each step prints its time.
 # Two sign-off commands that each take every core ran the 47 GB machine out of memory when both reached their
 # extraction and timing sessions at once (run 14 in the release runs' record), so each part's command gets
 # PART_CORES cores: two parts then run at most twice that many tool sessions.
-SIGNOFF_PARTS := 1.0 1.1 1.2 1.3
+SIGNOFF_PARTS := 1.0 1.1 1.2 1.3 1.4
 PART_CORES ?= 4
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-layouts $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
 	@start=$$(date +%s); status=0; $(MAKE) signoff-layouts || status=1; \
-	  echo "make signoff: layouts and views of the four releases took $$(( $$(date +%s) - start )) s"; \
+	  echo "make signoff: layouts and views of the five releases took $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0
 	$(MAKE) -j2 -k $(addprefix signoff-part-,$(SIGNOFF_PARTS)) SIGNOFF_ARGS="-j $(PART_CORES) $(SIGNOFF_ARGS)"
 
 signoff-layouts: final views eco1 eco1-views eco2 eco2-views $(ECO2_FINAL)/gds_layers.txt g900-final g900-views \
-  $(G900_VIEWS)/ossa_simt_shift_pins.sdc
+  $(G900_VIEWS)/ossa_simt_shift_pins.sdc g900-spare-views
 
 $(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
 	@start=$$(date +%s); status=0; $(MAKE) signoff-$* CHECKS_OUT=build/checks/part_$* || status=1; \

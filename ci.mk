@@ -5,7 +5,7 @@ CI_BUILD ?= build/ci
 CI_CONFIG := signoff/ossa_simt.toml
 
 CI_STEPS := model lane function eco1-function eco2-function g900-function gds-layers place equiv early floorplan gating vt \
-  g900-place docs constraint-pairs
+  g900-place g900-spare-function docs constraint-pairs
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -52,6 +52,11 @@ ci-eco2-function:
 ci-g900-function:
 	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/ossa_simt_900.toml --only lock,design,bench --out $(CI_BUILD)/signoff_g900_function
+
+# the same on release 1.4's configuration, whose function and bench are the grade's
+ci-g900-spare-function:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/ossa_simt_900_spare.toml --only lock,design,bench --out $(CI_BUILD)/signoff_g900_spare_function
 
 # self-test of the layer-by-layer GDS comparison on two small files, a planted wire among them
 ci-gds-layers:

@@ -25,6 +25,10 @@ The plan of release 1.3, a 900 MHz grade of release 1.1 built again from synthes
 pins, was read the same way against the requirements, its limits and the released records. Its findings are
 G1 to G5, and the run record of the grade covers each.
 
+The plan of release 1.4, spare cells added as an ECO on the grade's final layout, was read against the
+requirements, the grade's records, its flow and scripts, and the sign-off command's notes. Its findings are
+S1 to S5, and the run record of release 1.4 covers each.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -240,3 +244,53 @@ G1 to G5, and the run record of the grade covers each.
        port-path registers and the clock tree stay LVT or faster.
      - the grade's worst setup by path class (``make g900-setup-classes``) and its census of cells by kind
        and flavour, in the grade's run record
+   * - S1
+     - The tie nets of about 70 clusters routed by an incremental route on the grade's routed database, as
+       the earlier ECO stages do: the router then also moves neighbouring wires and clock trunks on M4 to M7,
+       whatever their wire type, so the ``clk`` arcs of the views shift beyond the 0.5 ps and 1% tolerance and
+       chip integration can no longer swap the GDS alone. The ``clock_tree`` item of ``[frozen]`` keeps cells,
+       places and sinks, not wires, and would not see it.
+     - serious
+     - Only the tie nets are routed, on M2 and M3, in a scratch session read from the DEF with every other
+       net held as special wiring, and their wiring is spliced into the placed DEF; ``[frozen]`` holds M4 to
+       M7 and V3 to V6; the router's access points of the spares' pins and their neighbours' are reported.
+     - the splice's net comparison (no net but the tie nets differs from release 1.3), the ``frozen``
+       check's layers, and the committed diff of the views
+   * - S2
+     - ``[frozen]`` with ``logic`` and ``clock_tree`` kept and only fill excepted, while about 1,000 gates,
+       flops and tie cells appear: ``logic`` admits only sizes, buffers, inverter pairs, clones and swaps of
+       like pins, and ``clock_tree`` counts an added flop, so the check fails on every spare. Fill is not
+       counted by ``placement`` at all.
+     - serious
+     - Every spare, tie cell and tie net is named ``spare_``, ``except = ["spare_*"]`` carries its reason, no
+       fill is listed, and the record shows cells added equal to the plan with none removed, moved or
+       resized.
+     - the ``frozen`` check on the release's layout, with its figures
+   * - S3
+     - About 70 spare scan flops left off the chains: the floorplan check counts every scan flop of the DEF
+       against the chains and the scan shift run stops on a flop that is on no chain, so both own checks
+       fail, and with them the planted faults on the scan chain and scan enable.
+     - serious
+     - Both checks read the spare prefix and count from the spare settings, report the spare flops apart,
+       require them off every chain with their inputs on their own tie cell, and still fail on any other
+       flop left unlinked.
+     - ``make signoff-1.4`` (floorplan targets, ``check-scan``), and the faults ``scan_flop_unlinked_layout``
+       and ``scan_flop_unlinked_netlist`` of the release's sign-off configuration
+   * - S4
+     - A third attempt that inserts spares in the grade's own flow after global placement: scan stitching
+       takes every scan flop and stops on one clocked by neither clock, the removal of cells without loads
+       destroys every spare buffer and tie cell, and the tree builder stops on a dont_touch flop.
+     - minor
+     - In the flow the spares come after stitching and the ``scan_en`` tree, stay out of the scan procedures,
+       and get dont_touch only after the tree and the restitch and after their ties and supply connection;
+       ``[frozen]`` then falls back to the grade's boundary keeps.
+     - the run record of release 1.4 (not needed: the first attempt met the reach and every target)
+   * - S5
+     - A reach measured to a whole cluster, while a later attempt splits clusters by kind where the band is
+       dense: split clusters could never meet it, and a 1% count does not reach 20 um on the 238.68 by
+       157.68 um core.
+     - minor
+     - The reach is measured per kind (every logic cell within 20 um of a spare of each kind) and sets the
+       count.
+     - ``scripts/spare_check.py`` (worst reach by kind) in ``make signoff-1.4``, with the fault
+       ``spare_cluster_removed``

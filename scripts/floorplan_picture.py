@@ -220,7 +220,8 @@ def main():
     parser.add_argument("--changed-from", help="an earlier DEF of the same block: cells that it lacks are marked, "
                                                "as an ECO's new cells")
     parser.add_argument("--mark-masters", help="cells whose master matches this regular expression are marked")
-    parser.add_argument("--mark-label", default="marked cells", help="legend text of the marked cells")
+    parser.add_argument("--mark-label", help="legend text of the marked cells (default: marked cells, or new cells "
+                                             "(ECO) with --changed-from)")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -364,7 +365,8 @@ def main():
     items = [("cells (density)", DENSITY_COLOURS[2], 0), ("register macros", "#9db4e0", 0),
              ("stack macro", "#f0b060", 0), ("keep-out", "#d03030", 5), ("macro pin edge", "#202020", 0)]
     if added:
-        items.append((options.mark_label if options.mark_masters else "new cells (ECO)", "#d01c8b", 0))
+        default = "marked cells" if options.mark_masters else "new cells (ECO)"
+        items.append((options.mark_label or default, "#d01c8b", 0))
     items += [(label, pin_colour, 0) for label, _, pin_colour in INTERFACES]
     columns = 3
     column_width = die_width / columns
