@@ -100,10 +100,15 @@ g900-spare-census: $(SPARE_FINAL)/final.def
 	python3 scripts/cell_census.py $< --platform $(PLATFORM_DIR) | tee $(SPARE_FINAL)/census.txt
 
 # release 1.4's timing models and abstract against release 1.3's committed ones, for the integration notes
-g900-spare-views-diff: $(SPARE_VIEWS)/ossa_simt_ss.lib $(SPARE_VIEWS)/ossa_simt_ff.lib $(SPARE_VIEWS)/ossa_simt.lef scripts/liberty_diff.py
-	for corner in ss ff; do python3 scripts/liberty_diff.py views/g900/ossa_simt_$$corner.lib \
+# The SS tables are also compared point by point, which their equal axes allow; the FF axes moved a little.
+# The abstract of a database read from a DEF lists the supply pins first, so its pins are compared by name.
+g900-spare-views-diff: $(SPARE_VIEWS)/ossa_simt_ss.lib $(SPARE_VIEWS)/ossa_simt_ff.lib $(SPARE_VIEWS)/ossa_simt.lef \
+  scripts/liberty_diff.py scripts/lef_compare.py
+	for corner in ss ff; do python3 scripts/liberty_diff.py --at-reference views/g900/ossa_simt_$$corner.lib \
 	  $(SPARE_VIEWS)/ossa_simt_$$corner.lib --output runs/spare_views_$$corner.txt || exit 1; done
-	diff views/g900/ossa_simt.lef $(SPARE_VIEWS)/ossa_simt.lef > runs/spare_views_lef.txt || test $$? -eq 1
+	python3 scripts/liberty_diff.py views/g900/ossa_simt_ss.lib $(SPARE_VIEWS)/ossa_simt_ss.lib \
+	  --output runs/spare_views_ss_tables.txt
+	python3 scripts/lef_compare.py views/g900/ossa_simt.lef $(SPARE_VIEWS)/ossa_simt.lef --output runs/spare_views_lef.txt
 
 # sign-off of release 1.4: the command with its configuration, then the project's own checks on its layout,
 # with the spare check and the spare flops set apart
