@@ -537,64 +537,64 @@ What changes for the chip:
   worst figure of each interface, each table read at 20 ps of input and clock slew and the port's load (8 fF
   on ``ls_*`` outputs, else 4 fF); the files above give it port by port.
 
-.. list-table:: Worst port figures of the timing models, release 1.1 against release 1.3 (ps, fF)
-   :header-rows: 1
-   :widths: 16 26 14 14 14 14
+  .. list-table:: Worst port figures of the timing models, release 1.1 against release 1.3 (ps, fF)
+     :header-rows: 1
+     :widths: 16 26 14 14 14 14
 
-   * - Ports
-     - Figure
-     - 1.1 SS
-     - 1.3 SS
-     - 1.1 FF
-     - 1.3 FF
-   * - ``fe_*``
-     - setup / hold
-     - 237.5 / 247.9
-     - 204.7 / 239.7
-     - 124.8 / 148.5
-     - 93.2 / 150.1
-   * - ``fe_*``
-     - clock to output
-     - 649.7
-     - 684.8
-     - 353.7
-     - 386.4
-   * - ``ls_*``
-     - setup / hold
-     - 111.8 / 221.6
-     - 13.9 / 229.3
-     - 52.6 / 138.7
-     - 6.5 / 151.1
-   * - ``ls_*``
-     - clock to output
-     - 648.8
-     - 593.0
-     - 358.7
-     - 339.4
-   * - ``ring_*``
-     - setup / hold
-     - -7.0 / 72.8
-     - 26.3 / 86.4
-     - -11.2 / 52.9
-     - -8.4 / 66.9
-   * - ``ring_out``
-     - clock to output
-     - 370.4
-     - 612.8
-     - 207.3
-     - 331.8
-   * - inputs
-     - largest pin capacitance (``scan_en`` aside)
-     - 19.4
-     - 16.3
-     - 19.4
-     - 16.3
-   * - ``clk``, ``ring_clk``
-     - pin capacitance
-     - 11.6, 9.9
-     - 12.8, 11.1
-     - 12.0, 10.3
-     - 13.3, 11.5
+     * - Ports
+       - Figure
+       - 1.1 SS
+       - 1.3 SS
+       - 1.1 FF
+       - 1.3 FF
+     * - ``fe_*``
+       - setup / hold
+       - 237.5 / 247.9
+       - 204.7 / 239.7
+       - 124.8 / 148.5
+       - 93.2 / 150.1
+     * - ``fe_*``
+       - clock to output
+       - 649.7
+       - 684.8
+       - 353.7
+       - 386.4
+     * - ``ls_*``
+       - setup / hold
+       - 111.8 / 221.6
+       - 13.9 / 229.3
+       - 52.6 / 138.7
+       - 6.5 / 151.1
+     * - ``ls_*``
+       - clock to output
+       - 648.8
+       - 593.0
+       - 358.7
+       - 339.4
+     * - ``ring_*``
+       - setup / hold
+       - -7.0 / 72.8
+       - 26.3 / 86.4
+       - -11.2 / 52.9
+       - -8.4 / 66.9
+     * - ``ring_out``
+       - clock to output
+       - 370.4
+       - 612.8
+       - 207.3
+       - 331.8
+     * - inputs
+       - largest pin capacitance (``scan_en`` aside)
+       - 19.4
+       - 16.3
+       - 19.4
+       - 16.3
+     * - ``clk``, ``ring_clk``
+       - pin capacitance
+       - 11.6, 9.9
+       - 12.8, 11.1
+       - 12.0, 10.3
+       - 13.3, 11.5
 
   The arcs count from the clock pin, so they carry the block's own insertion delay: at SS ``clk`` reaches
   its registers after 347.0 ps with 27.7 ps of skew (release 1.1: 334.8 ps and 25.9 ps), and the registers on
@@ -608,6 +608,36 @@ What changes for the chip:
   check are 0.056 at idle and 0.389 and 0.351 at partial load (release 1.1: 0.064, 0.388 and 0.350), with
   10.38 mW of standard-cell workload power at TT (9.50 mW). The standard cells leak 0.785 mW at SS on the
   workload (``make g900-leakage``; release 1.1: 1.045 mW), 150.7 mW over the GPU's 192 blocks (200.6 mW).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with 83 clusters of spare cells in place of fill, for later metal-only ECOs.
+``make g900-spare-views`` builds its views under ``build/g900_spare/views``, and the committed LEF, Liberty and
+SDC files are in ``views/g900_spare``. The figures below are those of its sign-off run s1 and of ``make
+g900-spare-views-diff`` against release 1.3's committed views.
+
+What stays as it was: everything that release 1.3 gives the chip but the GDS. The sign-off's frozen check
+holds the ports, pins, pin order, outline, placement, clock tree and logic of release 1.3's final layout and
+its wires and vias on M4 to M7, and no net but the spares' own tie nets differs from release 1.3's final DEF.
+The abstract's 616 pins are equal in shape, layer and use, and so is its obstruction; only the order of the
+pins in the file changed, since the database is read from a DEF (``runs/spare_views_lef.txt``). The SDC views
+are the grade's constraints and are equal to release 1.3's but for their first line.
+
+What changes for the chip:
+
+- The GDS: the spare cells, their tie cells and their tie wires on M1 to M3, and the fill around them.
+- The timing models' area, from 21,343.344 to 21,482.510 um2. The models carry no leakage figure. Read at
+  20 ps of input and clock slew and each port's load, none of the 162 port groups moves beyond 1% and 0.5 ps
+  at SS or FF (``runs/spare_views_ss.txt``, ``runs/spare_views_ff.txt``). Table by table at SS, 3 of 3,271
+  arcs move beyond both 1% and 0.5 ps, setup checks of ``fe_inst_op[2]``, ``fe_launch_mask[4]`` and
+  ``fe_launch_mask[25]`` by 0.53 to 0.58 ps near zero, and the largest change is 0.64 ps
+  (``runs/spare_views_ss_tables.txt``). The SS model's minimum period of ``clk`` stays 1,086.0 ps.
+- Inside the block, setup is +25.3 ps at SS (release 1.3: +24.8 ps) and hold +12.0 ps at FF (+12.0 ps).
+  Power is 53.50 mW, leakage at TT 1.2558 mW (1.2544 mW) and the static drop 2.58%; the 83 spare flops are
+  unclocked and every spare input is constant, so the spares add leakage alone.
+- A metal-only ECO that uses a spare flop joins its clock pin to a ``clk`` leaf net within 20 um; that flop is
+  on no scan chain unless the ECO stitches it (run record Release 1.4, section Plan).
 
 Estimates
 ---------

@@ -1,6 +1,49 @@
 Ossa-SIMT release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells, added as an ECO on its final layout so that a fix found after the
+masks are made can be made in metal alone. 83 clusters each hold thirteen LVT spares (INVx2, INVx4, BUFx2,
+BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AOI22x1, TIEHIx1 and an SDFHx1 flop) and a
+TIELOx1 that holds every spare input low, the flops' clocks included: 1,162 cells and 139 um2 in place of
+fill. Every logic cell lies within 20 um of a spare of each kind. Release 1.3's cells keep their places,
+masters and flavours, and its clock tree, boundary and wires stay; only the 83 tie nets were routed, on M2
+and M3, with every other net held. The function and the bench are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Spare plan, stage, tie-net route and splice, settings, make rules
+     - ``scripts/spare_plan.py``, ``flow/spares.tcl``, ``flow/spare_route.tcl``, ``scripts/spare_splice.py``,
+       ``flow/spare_finish.tcl``, ``flow/g900_spare_settings.tcl``, ``g900/spare.mk`` (``make g900-spare``)
+   * - Sign-off configuration
+     - ``signoff/ossa_simt_900_spare.toml`` (``[frozen]`` against release 1.3's final DEF); review rows S1 to
+       S5 in ``doc/design_review.rst``
+   * - Own checks
+     - ``scripts/spare_check.py``, and the floorplan, scan and gating checks with the spare settings
+   * - Hand-off views: LEF, Liberty at SS and FF, SDC of each mode (built: GDS, netlist, SPEF)
+     - ``views/g900_spare`` (``make g900-spare-views-commit``); against release 1.3's in
+       ``runs/spare_views_ss.txt``, ``runs/spare_views_ff.txt``, ``runs/spare_views_ss_tables.txt`` and
+       ``runs/spare_views_lef.txt`` (``make g900-spare-views-diff``)
+   * - Run record
+     - ``runs/spares.rst``, ``runs/release.rst``
+
+The sign-off run (``make signoff-1.4 SIGNOFF_ARGS=--record``, run s1) ends in SIGNOFF PASS with 31 checks,
+goals 8 of 8, faults 13 of 13 and nothing pending, and the project's own checks pass. The frozen check holds
+release 1.3's ports, pins, outline, placement, clock tree and logic and its M4 to M7 wiring unchanged, and
+counts no cell removed, moved or resized. Setup is +25.3 ps at SS (release 1.3: +24.8 ps), hold +12.0 ps at
+FF (+12.0 ps), leakage at TT 1.2558 mW (1.2544 mW), power 53.50 mW and the static drop 2.58%. The SS model
+still gives ``clk`` a minimum period of 1,086.0 ps. For chip integration the GDS changes and the timing
+models' area; the LEF's pins are equal, and no port arc moves beyond 1% and 0.5 ps at the reference point
+(integration notes, section Release 1.4).
+The project's own checks pass on the layout, ``scripts/spare_check.py`` among them (worst reach 19.98 um, for
+the AOI22 spares). The release run and the clean-clone ``make signoff`` are recorded in ``runs/release.rst``.
+
 Release 1.3
 -----------
 

@@ -77,6 +77,7 @@ $(eval $(call shift_pins_rules,$(SPARE_VIEWS)))
 $(eval $(call readback_rules,g900-spare-views-check,$(SPARE_VIEWS)))
 $(eval $(call views_timing_rules,g900-spare-views-timing,$(SPARE_VIEWS)))
 g900-spare-views-check g900-spare-views-timing: KIT_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+g900-spare-views-check g900-spare-views-timing: READBACK_ENV += SPARE_PREFIX=$(SPARE_PREFIX)
 
 SPARE_VIEW_FILES := $(addprefix $(SPARE_VIEWS)/,ossa_simt.gds ossa_simt.lef ossa_simt.v ossa_simt_ss.lib ossa_simt_ff.lib \
   ossa_simt_ss.spef ossa_simt_tt.spef ossa_simt_ff.spef ossa_simt_func.sdc ossa_simt_shift.sdc ossa_simt_shift_pins.sdc)

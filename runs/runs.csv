@@ -57,3 +57,11 @@ g900-t1,8c9c93c 2026-12-21,900 MHz grade: sign-off (full) PASS with --record; 31
 g900-t1r,4ccf7bb 2026-12-21,900 MHz grade: release run (full with faults) PASS; 32 checks; layout built again on a new machine,0.025,0.000,0.012,0,0,10106
 run-14,4ccf7bb clean clone 2026-12-21,make signoff stopped: out of memory killed release 1.1's sign-off command with two parts at once (release 1.0 part PASS),,,,,,
 run-15,421ee1d clean clone 2026-12-21,make signoff: release 1.0 part PASS; release 1.1 part PASS; release 1.2 part OPEN: leakage goal; release 1.3 part (full) PASS (its figures),0.025,0.000,0.012,0,0,10106
+spare-p1,2026-12-21,release 1.4 spares: tie-net route stopped: 10 spare pins without an access point (73 clusters),,,,,,
+spare-p2,2026-12-21,release 1.4 spares: tie-net route stopped: 1 spare pin without an access point (74 clusters),,,,,,
+spare-p3,2026-12-21,release 1.4 spares: tie nets routed; router's final check 93 violations against held M2 wires,,,,,93,
+spare-p4,2026-12-21,release 1.4 spares: plan only; reach not met within 200 added clusters with cells under no M2,,,,,,
+spare-p5,2026-12-21,release 1.4 spares: tie nets routed; 8 corner and line-end violations (78 clusters),,,,,8,
+spare-p6,3c3c18d 2026-12-21,release 1.4 spares: 83 clusters to GDS; tie nets clean; flow timing,0.025,0.000,0.012,,0,10246
+spare-s1,25d50f9+ 2026-12-21,release 1.4: sign-off (full) PASS with --record; 31 checks; goals 8 of 8; faults 13 of 13,0.025,0.000,0.012,0,0,10246
+spare-q1,25d50f9+ 2026-12-21,release 1.3 layout rebuilt: sign-off slack and power checks only (for release 1.4's comparison),0.025,,0.012,,,

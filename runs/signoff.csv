@@ -46,6 +46,30 @@ ossa_simt_900,setup_slack_ns,0.024782
 ossa_simt_900,synth_cells,54172
 ossa_simt_900,timed_endpoints,51566
 ossa_simt_900,wire_length_um,630479
+ossa_simt_900_spare,bench_cycles,42947
+ossa_simt_900_spare,bench_cycles_per_instruction,9.586
+ossa_simt_900_spare,bench_idle_from_ns,1757.52
+ossa_simt_900_spare,bench_idle_to_ns,3981.52
+ossa_simt_900_spare,bench_ls_cycles_per_row,1
+ossa_simt_900_spare,bench_partial_alt_from_ns,1754.18
+ossa_simt_900_spare,bench_partial_alt_to_ns,100556
+ossa_simt_900_spare,bench_partial_half_from_ns,1763.08
+ossa_simt_900_spare,bench_partial_half_to_ns,60661.3
+ossa_simt_900_spare,bench_workload_from_ns,1873.06
+ossa_simt_900_spare,bench_workload_to_ns,48701.7
+ossa_simt_900_spare,cell_area_um2,10245.7
+ossa_simt_900_spare,core_area_um2,37635.1
+ossa_simt_900_spare,die_area_um2,39366
+ossa_simt_900_spare,excepted_endpoints,592
+ossa_simt_900_spare,exceptions,19
+ossa_simt_900_spare,hold_slack_ns,0.012005
+ossa_simt_900_spare,max_delays_ns,1.111
+ossa_simt_900_spare,period_ns,1.111
+ossa_simt_900_spare,power_mw,53.5006
+ossa_simt_900_spare,setup_slack_ns,0.025319
+ossa_simt_900_spare,synth_cells,54172
+ossa_simt_900_spare,timed_endpoints,51566
+ossa_simt_900_spare,wire_length_um,631531
 ossa_simt_eco1,bench_cycles,43000
 ossa_simt_eco1,bench_cycles_per_instruction,9.598
 ossa_simt_eco1,bench_idle_from_ns,1756.88

@@ -188,8 +188,23 @@ foreach name $references {
 }
 require "SDC $mode reference pins" {![llength $blind]} {no rising clock at [join $blind {, }]}
 
-step "SDC $mode setup" 1 {
-  check_setup -no_clock -loops -generated_clocks
+# Spare flops hold their clock pin low. With SPARE_PREFIX given, their unclocked pins are allowed, and every
+# other register pin must still have a clock.
+if {[info exists ::env(SPARE_PREFIX)]} {
+  step "SDC $mode setup" 1 {
+    check_setup -loops -generated_clocks
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set text [sta::redirect_string_end]
+  set unclocked [lmap name [regexp -all -inline -line {^\s+\S+$} $text] { string trim $name }]
+  set others [lsearch -all -inline -not -glob $unclocked "$::env(SPARE_PREFIX)*"]
+  puts "readback: SDC $mode clocks: [llength $unclocked] unclocked register pins, [llength $others] of them not spares"
+  require "SDC $mode clocks" {![llength $others]} {unclocked register pins, such as [join [lrange $others 0 3] {, }]}
+} else {
+  step "SDC $mode setup" 1 {
+    check_setup -no_clock -loops -generated_clocks
+  }
 }
 
 # Every endpoint must be timed in every mode. A constant 1 on a clock gate's SE pin leaves the flops behind
