@@ -398,3 +398,46 @@ environment, which sets it.
 
 On a new machine, ``make ci`` on a clean clone of c6f945d (``.ci/run`` with an empty home, the packages
 installed from nothing) passed 14 steps and failed none in 14 minutes 55 seconds, with no other run beside it.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 0b56455: release 1.3 with 83 clusters of spare cells (run record Release 1.4), its
+layout signed off in run s1 with its figures recorded in ``runs/signoff.csv``. Run s1r is its release run,
+``signoff run signoff/ossa_simt_900_spare.toml --release`` with four cores (``-j 4``) on the working tree's
+layout, and run 16 is ``make signoff`` from a clean clone of 0b56455 with an empty home, which builds all five
+releases and signs each off with its own checks. The two started together, and CI ran beside them.
+
+Run s1r passed every check that it reached, 32 checks with goals 8 of 8, while its planted faults, the
+release-only power fault among them, were still running when this record was written; its verdict line is
+not recorded here.
+
+In run 16 the layouts and views of the five releases took 2,342 s, one after another, beside run s1r (1,234 s
+for four in run 15, alone). The parts then started two at a time: releases 1.0 and 1.1 ended their sign-off
+commands in SIGNOFF PASS (30 and 31 checks) and went on to their own checks. The parts of releases 1.2, 1.3
+and 1.4 had not started when this record was written, so their verdicts and the run's total are not
+recorded. By run 15's part times (3,770, 4,083, 3,140 and 2,956 s) and run s1's 4,584 s for release 1.4,
+two at a time, the five parts need about 2 hours 50 minutes after the layouts, about 3 hours 30 minutes in
+all, within five hours. Memory in use, sampled every 20 s, peaked at 38.2 GB while run s1r ran beside the
+first two parts.
+
+``make g900-spare-views-check g900-spare-views-timing`` read release 1.4's views back in the working tree,
+one mode or mode and corner a session:
+
+.. code-block:: text
+
+   timer func: READBACK PASS: build/g900_spare/views
+   timer shift: READBACK PASS: build/g900_spare/views
+   layout func: READBACK PASS: build/g900_spare/views
+   layout shift: READBACK PASS: build/g900_spare/views
+   func ss: readback: SDC func at ss: worst setup slack 25.1 ps, worst hold slack 31.5 ps
+   func ff: readback: SDC func at ff: worst setup slack 189.5 ps, worst hold slack 12.3 ps
+   shift ss: readback: SDC shift at ss: worst setup slack 627.7 ps, worst hold slack 31.5 ps
+   shift ff: readback: SDC shift at ff: worst setup slack 842.0 ps, worst hold slack 12.3 ps
+
+Every mode and corner has 0 unconstrained endpoints, and the 83 spare flops' clock pins are the only
+unclocked register pins.
+
+``make ci`` on a clean clone of 0b56455 (``.ci/run`` with an empty home) passed 17 steps and failed none in
+1,242 s, beside runs s1r and 16.
+
