@@ -42,7 +42,9 @@ still gives ``clk`` a minimum period of 1,086.0 ps. For chip integration the GDS
 models' area; the LEF's pins are equal, and no port arc moves beyond 1% and 0.5 ps at the reference point
 (integration notes, section Release 1.4).
 The project's own checks pass on the layout, ``scripts/spare_check.py`` among them (worst reach 19.98 um, for
-the AOI22 spares). The release run and the clean-clone ``make signoff`` are recorded in ``runs/release.rst``.
+the AOI22 spares). The release run (``signoff run signoff/ossa_simt_900_spare.toml --release``, run s1r) ends
+in SIGNOFF PASS with 32 checks, faults 14 of 14 and the recorded figures met. The clean-clone ``make signoff``
+of all five releases (run 16) is recorded in ``runs/release.rst`` as far as it had run.
 
 Release 1.3
 -----------

@@ -408,15 +408,16 @@ layout signed off in run s1 with its figures recorded in ``runs/signoff.csv``. R
 layout, and run 16 is ``make signoff`` from a clean clone of 0b56455 with an empty home, which builds all five
 releases and signs each off with its own checks. The two started together, and CI ran beside them.
 
-Run s1r passed every check that it reached, 32 checks with goals 8 of 8, while its planted faults, the
-release-only power fault among them, were still running when this record was written; its verdict line is
-not recorded here.
+Run s1r ended in SIGNOFF PASS with 32 checks (antenna and levels not applicable), goals 8 of 8, faults 14 of
+14 (the release-only ``lane_gates_open`` among them) and record 26 of 26, in 9,195 s, beside run 16 and CI
+for its whole time (``runs/spare_signoff_s1r.txt``). Its figures equal run s1's: setup +25.3 ps at SS, hold
++12.0 ps at FF, 53.50 mW, 10,246 um2 of cells.
 
 In run 16 the layouts and views of the five releases took 2,342 s, one after another, beside run s1r (1,234 s
 for four in run 15, alone). The parts then started two at a time: releases 1.0 and 1.1 ended their sign-off
-commands in SIGNOFF PASS (30 and 31 checks) and went on to their own checks. The parts of releases 1.2, 1.3
-and 1.4 had not started when this record was written, so their verdicts and the run's total are not
-recorded. By run 15's part times (3,770, 4,083, 3,140 and 2,956 s) and run s1's 4,584 s for release 1.4,
+commands in SIGNOFF PASS (30 and 31 checks), and release 1.0's part, own checks included, took 6,208 s beside
+run s1r (3,770 s in run 15). The part of release 1.2 then started; the parts of releases 1.3 and 1.4 had not
+started when this record was written, so their verdicts and the run's total are not recorded. By run 15's part times (3,770, 4,083, 3,140 and 2,956 s) and run s1's 4,584 s for release 1.4,
 two at a time, the five parts need about 2 hours 50 minutes after the layouts, about 3 hours 30 minutes in
 all, within five hours. Memory in use, sampled every 20 s, peaked at 38.2 GB while run s1r ran beside the
 first two parts.
