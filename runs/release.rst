@@ -414,12 +414,14 @@ for its whole time (``runs/spare_signoff_s1r.txt``). Its figures equal run s1's:
 +12.0 ps at FF, 53.50 mW, 10,246 um2 of cells.
 
 In run 16 the layouts and views of the five releases took 2,342 s, one after another, beside run s1r (1,234 s
-for four in run 15, alone). The parts then started two at a time: releases 1.0 and 1.1 ended their sign-off
-commands in SIGNOFF PASS (30 and 31 checks), and release 1.0's part, own checks included, took 6,208 s beside
-run s1r (3,770 s in run 15). The part of release 1.2 then started; the parts of releases 1.3 and 1.4 had not
-started when this record was written, so their verdicts and the run's total are not recorded. By run 15's part times (3,770, 4,083, 3,140 and 2,956 s) and run s1's 4,584 s for release 1.4,
-two at a time, the five parts need about 2 hours 50 minutes after the layouts, about 3 hours 30 minutes in
-all, within five hours. Memory in use, sampled every 20 s, peaked at 38.2 GB while run s1r ran beside the
+for four in run 15, alone). The parts then started two at a time: releases 1.0 and 1.1 ended in SIGNOFF PASS (30 and 31 checks) with
+their own checks passing, in 6,208 s and 7,108 s, beside run s1r for most of that time (3,770 s and 4,083 s in
+run 15). The parts of releases 1.2 and 1.3 followed them; they and the part of release 1.4 had not ended when
+this record was written, so their verdicts and the run's total are not recorded. Alone, by run 15's part times (3,770, 4,083, 3,140 and 2,956 s) and run s1's 4,584 s
+for release 1.4's sign-off and own checks, the five parts two at a time would need about 2 hours 50 minutes
+after the layouts, about 3 hours 30 minutes in all. Run 16 is slower, since run s1r and CI shared the machine
+with its layouts and first two parts: if its last three parts take run 15's times and run s1's, it ends about
+4 hours 40 minutes after its start, within five hours; that end was not measured. Memory in use, sampled every 20 s, peaked at 38.2 GB while run s1r ran beside the
 first two parts.
 
 ``make g900-spare-views-check g900-spare-views-timing`` read release 1.4's views back in the working tree,
