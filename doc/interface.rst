@@ -197,10 +197,11 @@ Ports
      - out
      - 128
      - Bits 32j+31 to 32j: byte address of thread 4 x row + j. Bits 1 and 0 are zero for a valid access.
+       Don't care for an inactive thread.
    * - ``ls_req_data``
      - out
      - 128
-     - Store data, word j for thread 4 x row + j. Don't care for a load.
+     - Store data, word j for thread 4 x row + j. Don't care for a load and for an inactive thread.
    * - ``ls_ret_valid``
      - in
      - 1
@@ -225,17 +226,18 @@ Ports
 Warp launch and completion
 --------------------------
 
-A warp is idle after reset. ``fe_launch_ready[w]`` is high exactly while warp w is idle, its enable bit in the
-ring configuration (after synchronization into ``clk``) is set, and the core is out of reset. The launch
-makes warp w running with the given start PC and mask as its one stack entry. The front end then delivers the
-warp's instructions from the start PC. A launch naming a running or a disabled warp does not transfer, because
-that warp's ready bit is low.
+A warp is idle after reset. ``fe_launch_ready[w]`` is high exactly while warp w is idle (from the second cycle
+after its completion), its enable bit in the ring configuration (after synchronization into ``clk``) is set, and
+the core is out of reset. The launch makes warp w running with the given start PC and mask as its one stack
+entry. The front end then delivers the warp's instructions from the start PC. A launch naming a running or a
+disabled warp does not transfer, because that warp's ready bit is low.
 
 A warp completes when all its threads have executed EXIT and all its work has landed: no collector unit, lane
 or request queue holds its work, its last register write is done, and all its load returns are written.
 The block then offers ``fe_done`` for the warp. The warp becomes idle at the transfer of ``fe_done``, and its
-``fe_launch_ready`` bit can rise from the second cycle after that transfer. Every accepted launch ends in
-exactly one ``fe_done``, except for a warp that stopped on a stack overflow (see below), which never completes.
+``fe_launch_ready`` bit rises in the second cycle after that transfer if the warp is enabled. Every accepted
+launch ends in exactly one ``fe_done``, except for a warp that stopped on a stack overflow (see below), which
+never completes.
 
 Instructions and redirects
 --------------------------
@@ -247,7 +249,9 @@ After delivering a BRA, SYNC or EXIT for a warp, the front end delivers nothing 
 redirect or a completion for it has transferred. The block answers each BRA and SYNC with exactly one redirect,
 and each EXIT with a redirect (when threads remain) or with the completion (when none remain). So at most one
 redirect or completion is outstanding for each warp, and the order of the two for one warp is never in
-question. Redirects and completions of different warps leave in the order in which they were decided.
+question. Redirects and completions of different warps leave in the order in which they were decided. Each
+port keeps this order for itself: a completion does not wait for another warp's redirect, nor a redirect for a
+completion.
 
 A warp whose divergent branch would need more than eight stack entries stops. The block makes no push, sets
 the warp's error bit in the ring status, sends no redirect, and issues nothing more for the warp until the next
@@ -312,7 +316,8 @@ Ring reset (``ring_rst_n``), with the core running
   resident and resume when they are enabled again. Nothing else in the core is affected. The ring shift
   register has no reset: shifts are honoured from the first ``ring_clk`` edge after ``ring_rst_n`` rises, and
   while the reset is held. Capture and update are ignored while the synchronized ring reset is asserted, and
-  are honoured when sampled at the fourth ``ring_clk`` rising edge after ``ring_rst_n`` rises or later.
+  are honoured when sampled at the fourth ``ring_clk`` rising edge after ``ring_rst_n`` rises or later. An
+  ignored capture counts as low, so a shift sampled in the same edge acts.
 
 The counter handshake recovers by itself after either reset alone.
 
@@ -394,7 +399,7 @@ Requests that meet on one resource
    * - A launch against the warp's enable
      - The ready bit of a disabled warp is low, so its launch waits. The enable is sampled through the
        synchronizer, so an update that disables a warp and a launch of that warp within three ``clk`` cycles
-       may see either order. The launch, if it transfers, runs to completion.
+       may see either order. The launch, if it transfers, runs to completion once the warp is enabled again.
    * - A launch against a running warp
      - The ready bit of a running warp is low, so the launch waits until the warp has completed.
    * - Ring capture or update against the ring reset

@@ -414,8 +414,12 @@ The head instruction of a warp issues when all of these hold:
 
 The lanes port's reservation counts the port cycles that issued lane instructions still need, and it counts
 down only in cycles in which the port dispatches, so a port delayed by a bank conflict delays the next issue
-instead of its first write. A lane instruction issues when at most two reserved cycles remain. The 16-cycle
-waiver of the destination-bank rule counts only the cycles in which that rule alone held the instruction back.
+instead of its first write. A lane instruction issues when at most two reserved cycles remain.
+
+The destination-bank rule holds until another lane instruction issues, also after the previous one has written
+its last row. Its waiver counts the cycles in which this rule applies to the head instruction once its
+registers are free, whether or not another resource also holds it, and the instruction may issue in the cycle
+after the 16th.
 
 Among the warps whose head instruction can issue, the oldest is chosen: a warp's age is the time at which its
 current head instruction reached the head of its buffer, kept in an 8 x 8 age matrix. One instruction issues
@@ -565,8 +569,9 @@ grid's lower layers stop around it and signals cross it on M6 and M7.
 Signals route on M2 to M7 (M1 carries only the rails), and M8 and M9 carry only the supply. The grid has
 followpins on M1 and M2, straps on M5 and M6 over the logic and the macros (reaching the macros' M4 pins),
 upright M7 straps that join M6 to the mesh, and a mesh on M8 and M9 that carries the block's supply pins.
-Front-end pins are on the north edge, load-store pins on the east edge, ring, scan, clock and reset pins on
-the west edge. The Ossa-SIMT floorplan document derives the sizes.
+Front-end pins are on the north edge, load-store pins on the east edge, ring, scan, ``ring_clk`` and reset
+pins on the west edge, and ``clk`` in the middle of the south edge. The Ossa-SIMT floorplan document derives
+the sizes.
 
 RTL freeze
 ----------
