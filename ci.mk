@@ -4,7 +4,8 @@
 CI_BUILD ?= build/ci
 CI_CONFIG := signoff/ossa_simt.toml
 
-CI_STEPS := model lane function eco1-function eco2-function g900-function gds-layers place equiv early floorplan gating vt \
+CI_STEPS := model lane function eco1-function eco2-function g900-function gds-layers place equiv early floorplan \
+  floorplan-die gating vt \
   g900-place g900-spare-function docs constraint-pairs
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -78,6 +79,31 @@ ci-early: ci-place
 # floorplan and scan targets of the placed layout and the flow's settings
 ci-floorplan: ci-place
 	$(MAKE) --no-print-directory check
+
+# The check with the keep-out measured from the die's edges, where the requirement places it, must fail on
+# release 1.0's placed layout, whose keep-out counts from the core's edges, with these lines and on keep-out
+# items alone. The cell and supply lines end in counts, so only their start is matched.
+KEEPOUT_DIE_FAILS := \
+  "FAIL: a hard placement blockage covers the keep-out (89.700, 12.500) to (104.700, 27.500)" \
+  "FAIL: a routing blockage on M1 covers the keep-out" \
+  "FAIL: a routing blockage on M2 covers the keep-out" \
+  "FAIL: a routing blockage on M3 covers the keep-out" \
+  "FAIL: a routing blockage on M4 covers the keep-out" \
+  "FAIL: a routing blockage on M5 covers the keep-out" \
+  "FAIL: no cell overlaps the keep-out (" \
+  "FAIL: the supply grid's M1 to M5 wires stop around the keep-out ("
+
+ci-floorplan-die: ci-place
+	@mkdir -p $(CI_BUILD)
+	status=0; python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def > $(CI_BUILD)/floorplan_die.txt \
+	  || status=$$?; cat $(CI_BUILD)/floorplan_die.txt; test $$status -eq 1
+	grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(CI_BUILD)/floorplan_die.txt
+	for line in $(KEEPOUT_DIE_FAILS); do \
+	  grep -Fq -- "$$line" $(CI_BUILD)/floorplan_die.txt || { echo "expected: $$line"; exit 1; }; \
+	done
+	awk '/^FAIL/ && !/keep-out/ { print "not a keep-out item: " $$0; bad = 1 } END { exit bad }' \
+	  $(CI_BUILD)/floorplan_die.txt
 
 # clock-gated share of flops and SLVT share of cells
 ci-gating: ci-place

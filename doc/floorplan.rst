@@ -84,11 +84,13 @@ gives the trial and both congestion maps).
 Keep-out
 --------
 
-The thermal sensor and process monitor need 15 x 15 um, centred 40% along the south edge of the core and
-20 um inside it. In core coordinates its centre is (0.40 x 238.68, 20.00) = (95.47, 20.00), so it covers
-x = 87.97 to 102.97 and y = 12.50 to 27.50, inside the logic band and clear of the macro row. It carries a
-hard placement blockage and routing blockages on M1 to M5. The grid's rails and M5 straps stop at it, and M6
-and above pass over it.
+The thermal sensor and process monitor need 15 x 15 um, centred 40% along the south edge and 20 um inside it.
+The chip places the sensor against the block's outline, so both distances count from the die's edges. The
+centre is (0.40 x 243.00, 20.00) = (97.20, 20.00) in die coordinates, and the area covers x = 89.70 to 104.70
+and y = 12.50 to 27.50, inside the logic band and clear of the macro row. It carries a hard placement blockage
+and routing blockages on M1 to M5, and the rows that cross it are cut at its west and east edges. The grid's
+rails and M5 straps stop at it, and M6 and above pass over it. Releases 1.0 to 1.4 place it from the core's
+edge (``keepout_reference core``) at x = 90.132 to 105.132, y = 14.660 to 29.660 um.
 
 Pins
 ----

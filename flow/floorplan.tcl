@@ -131,9 +131,16 @@ foreach inst [$block getInsts] {
 }
 
 # keep-out for the thermal sensor and process monitor
-# A hard placement blockage and routing blockages on M1 to M5; signals cross it on M6 and M7.
-set keepout_x [expr {$core_left + $keepout_along * $core_width - $keepout_size / 2}]
-set keepout_y [expr {$core_bottom + $keepout_inside - $keepout_size / 2}]
+# A hard placement blockage and routing blockages on M1 to M5; signals cross it on M6 and M7. Its place
+# counts from the die's edges, where the chip puts the sensor, or from the core's edges with
+# keepout_reference core, as releases 1.0 to 1.4 were laid out.
+switch -- $keepout_reference {
+  die { lassign [list 0.0 0.0 $die_width] outline_left outline_bottom outline_width }
+  core { lassign [list $core_left $core_bottom $core_width] outline_left outline_bottom outline_width }
+  default { error "floorplan: keepout_reference is $keepout_reference, not die or core" }
+}
+set keepout_x [expr {$outline_left + $keepout_along * $outline_width - $keepout_size / 2}]
+set keepout_y [expr {$outline_bottom + $keepout_inside - $keepout_size / 2}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 create_blockage -region $keepout
 set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]

@@ -26,6 +26,8 @@ set macro_halo_x 0.4
 set macro_halo_y 1.08
 set row_min_width 14.0
 set tap_distance 25
+# the keep-out counts from the core's edges, as releases 1.0 to 1.4 were laid out
+set keepout_reference core
 set keepout_size 15.0
 set keepout_along 0.40
 set keepout_inside 20.0

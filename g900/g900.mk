@@ -39,8 +39,8 @@ g900-minimum-period: g900-views
 # floorplan and scan targets; the outline is release 1.0's, so the utilization is reported only
 g900-check: g900-final
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --settings $(FLOW_DIR)/g900_settings.tcl \
-	  --outline-of-release --platform $(PLATFORM_DIR) --floorplan $(G900_BUILD)/floorplan/floorplan.def \
-	  --placed $(G900_FINAL)/final.def
+	  --outline-of-release --keepout-from-core --platform $(PLATFORM_DIR) \
+	  --floorplan $(G900_BUILD)/floorplan/floorplan.def --placed $(G900_FINAL)/final.def
 
 # sign-off of release 1.3: the command with the grade's configuration, then the project's own checks on the
 # grade's layout, with release 1.1's RTL and bench

@@ -115,8 +115,9 @@ g900-spare-views-diff: $(SPARE_VIEWS)/ossa_simt_ss.lib $(SPARE_VIEWS)/ossa_simt_
 # with the spare check and the spare flops set apart
 signoff-1.4: g900-spare-views
 	status=0; $(SIGNOFF) $(SPARE_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SPARE_BUILD)/signoff.log || status=1; \
-	python3 scripts/check_floorplan.py $(SPARE_SETTINGS_ARGS) --outline-of-release --platform $(PLATFORM_DIR) \
-	  --floorplan $(G900_BUILD)/floorplan/floorplan.def --placed $(SPARE_FINAL)/final.def || status=1; \
+	python3 scripts/check_floorplan.py $(SPARE_SETTINGS_ARGS) --outline-of-release --keepout-from-core \
+	  --platform $(PLATFORM_DIR) --floorplan $(G900_BUILD)/floorplan/floorplan.def \
+	  --placed $(SPARE_FINAL)/final.def || status=1; \
 	python3 scripts/minimum_period.py $(SPARE_VIEWS)/ossa_simt_ss.lib --clock clk --period 1111 || status=1; \
 	SIGNOFF_CONFIG=$(SPARE_CONFIG) $(MAKE) -k checks CHECKS_NETLIST=$(SPARE_VIEWS)/ossa_simt.v \
 	  CHECKS_LAYOUT=$(SPARE_FINAL)/final.def CHECKS_SCAN_NETLIST=$(SPARE_VIEWS)/ossa_simt.v \

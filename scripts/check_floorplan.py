@@ -279,11 +279,22 @@ def check_utilization(design, core, cells, report, measure_only=False):
                  f"of {100 * UTILIZATION:.0f}%")
 
 
-def check_keepout(design, core, cells, report):
-    width = core[2] - core[0]
-    centre = (core[0] + KEEPOUT_ALONG * width, core[1] + KEEPOUT_INSIDE)
+def keepout_of(design, core, from_core):
+    """The specification's keep-out, from the die's edges or, as releases 1.0 to 1.4 have it, the core's."""
+    outline = core if from_core else design["die"]
+    centre = (outline[0] + KEEPOUT_ALONG * (outline[2] - outline[0]), outline[1] + KEEPOUT_INSIDE)
     half = KEEPOUT_SIZE / 2
-    keepout = [centre[0] - half, centre[1] - half, centre[0] + half, centre[1] + half]
+    return [centre[0] - half, centre[1] - half, centre[0] + half, centre[1] + half]
+
+
+def check_keepout_reference(settings, report):
+    """The core-based measure is taken only for a layout whose settings put the keep-out there."""
+    reference = settings.get("keepout_reference")
+    return report.check(reference == "core", "the settings place the keep-out from the core's edges, as "
+                        f"--keepout-from-core measures it (keepout_reference {reference})")
+
+
+def check_keepout(design, keepout, cells, report):
     where = f"({keepout[0]:.3f}, {keepout[1]:.3f}) to ({keepout[2]:.3f}, {keepout[3]:.3f})"
     hard = [box for kind, box in design["blockages"] if kind == "PLACEMENT" and covers(box, keepout)]
     report.check(bool(hard), f"a hard placement blockage covers the keep-out {where}")
@@ -328,7 +339,7 @@ def pin_side(rects, orient, width):
     return "west" if x < width / 2 else "east"
 
 
-def check_macros(design, core, cells, settings, report):
+def check_macros(design, core, keepout, cells, settings, report):
     components = design["components"]
     rams = sorted((c["x"], name) for name, c in components.items() if c["master"] == REGISTER_MACRO)
     if not report.check(len(rams) == 8, f"eight {REGISTER_MACRO} macros ({len(rams)})"):
@@ -372,7 +383,7 @@ def check_macros(design, core, cells, settings, report):
                      f"the stack macro is flush with the south core edge ({box[1] - core[1]:.3f} um above it)")
         sides = {pin_side(r, stacks[0]["orient"], stack["width"]) for r in stack_pins}
         report.check(sides == {"west"}, f"the stack macro's pins face west ({' '.join(sorted(sides))})")
-        keepout_east = core[0] + KEEPOUT_ALONG * (core[2] - core[0]) + KEEPOUT_SIZE / 2
+        keepout_east = keepout[2]
         channel = float(settings.get("stack_pin_channel", "0"))
         report.check(channel >= STACK_PIN_CHANNEL and box[0] - channel >= keepout_east,
                      f"a pin channel of {channel:.2f} um (at least {STACK_PIN_CHANNEL}) lies between the keep-out "
@@ -576,6 +587,9 @@ def main():
     parser.add_argument("--outline-of-release", action="store_true",
                         help="the outline was fixed on an earlier release's netlist, so the starting utilization "
                         "is reported and not held to its target")
+    parser.add_argument("--keepout-from-core", action="store_true",
+                        help="measure the keep-out from the core's edges, as releases 1.0 to 1.4 were built, and not "
+                        "from the die's; refused unless the settings say keepout_reference core")
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder, for LEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, scan flops in")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
@@ -602,8 +616,10 @@ def main():
     core = core_of(placed, margin)
     check_outline(placed, core, report)
     check_utilization(floorplan, core_of(floorplan, margin), cells, report, args.outline_of_release)
-    check_keepout(placed, core, cells, report)
-    check_macros(placed, core, cells, settings, report)
+    from_core = args.keepout_from_core and check_keepout_reference(settings, report)
+    keepout = keepout_of(placed, core, from_core)
+    check_keepout(placed, keepout, cells, report)
+    check_macros(placed, core, keepout, cells, settings, report)
     check_pins(placed, report)
     check_supply_layers(placed, report)
     check_chains(placed, cells, settings, report)

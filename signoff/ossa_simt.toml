@@ -63,14 +63,14 @@ reason = "the front end fetches from the launch PC itself; the launch entry's PC
 [[fault]]
 name = "keepout_cell"
 build = "python3 tests/faults/intrude_keepout.py cell build/flow/place/placed.def"
-command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $FLOW_HOME/platforms/asap7 --floorplan build/flow/floorplan/floorplan.def --placed build/flow/place/placed.def"
+command = "python3 scripts/check_floorplan.py --keepout-from-core --settings flow/settings.tcl --platform $FLOW_HOME/platforms/asap7 --floorplan build/flow/floorplan/floorplan.def --placed build/flow/place/placed.def"
 says = "FAIL: no cell overlaps the keep-out"
 needs = ["build/flow/floorplan/floorplan.def", "build/flow/place/placed.def"]
 
 [[fault]]
 name = "keepout_wire"
 build = "python3 tests/faults/intrude_keepout.py wire build/flow/final/final.def"
-command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $FLOW_HOME/platforms/asap7 --floorplan build/flow/floorplan/floorplan.def --placed build/flow/final/final.def"
+command = "python3 scripts/check_floorplan.py --keepout-from-core --settings flow/settings.tcl --platform $FLOW_HOME/platforms/asap7 --floorplan build/flow/floorplan/floorplan.def --placed build/flow/final/final.def"
 says = "FAIL: no signal wire on M1 to M5 in the keep-out"
 needs = ["build/flow/floorplan/floorplan.def", "build/flow/final/final.def"]
 

@@ -73,14 +73,14 @@ reason = "the front end fetches from the launch PC itself; the launch entry's PC
 [[fault]]
 name = "keepout_cell"
 build = "python3 tests/faults/intrude_keepout.py cell build/g900/final/final.def"
-command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --settings flow/g900_settings.tcl --outline-of-release --platform $FLOW_HOME/platforms/asap7 --floorplan build/g900/floorplan/floorplan.def --placed build/g900/final/final.def"
+command = "python3 scripts/check_floorplan.py --keepout-from-core --settings flow/settings.tcl --settings flow/g900_settings.tcl --outline-of-release --platform $FLOW_HOME/platforms/asap7 --floorplan build/g900/floorplan/floorplan.def --placed build/g900/final/final.def"
 says = "FAIL: no cell overlaps the keep-out"
 needs = ["build/g900/floorplan/floorplan.def", "build/g900/final/final.def"]
 
 [[fault]]
 name = "keepout_wire"
 build = "python3 tests/faults/intrude_keepout.py wire build/g900/final/final.def"
-command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --settings flow/g900_settings.tcl --outline-of-release --platform $FLOW_HOME/platforms/asap7 --floorplan build/g900/floorplan/floorplan.def --placed build/g900/final/final.def"
+command = "python3 scripts/check_floorplan.py --keepout-from-core --settings flow/settings.tcl --settings flow/g900_settings.tcl --outline-of-release --platform $FLOW_HOME/platforms/asap7 --floorplan build/g900/floorplan/floorplan.def --placed build/g900/final/final.def"
 says = "FAIL: no signal wire on M1 to M5 in the keep-out"
 needs = ["build/g900/floorplan/floorplan.def", "build/g900/final/final.def"]
 
