@@ -50,7 +50,7 @@ VIEWS_DIR := $(FLOW_BUILD)/views
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/save.tcl \
   $(FLOW_DIR)/scan.tcl $(PNR_OPTIONS) $(FLOW_SETTINGS)
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE) PNR_OPTIONS=$(PNR_OPTIONS) \
-  $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
+  $(if $(FLOW_SETTINGS),FLOW_SETTINGS="$(FLOW_SETTINGS)")
 SYNTH_ENV = $(if $(THRESHOLDS),THRESHOLDS="$(THRESHOLDS)") $(if $(LEAK_PRICE),LEAK_PRICE=$(LEAK_PRICE))
 
 # kit files for the GDS
@@ -233,31 +233,33 @@ include eco/eco1.mk
 include eco/eco2.mk
 include g900/g900.mk
 include g900/spare.mk
+include fix/fix.mk
 
 # Sign-off from the final layout and views: the command in full, then the project's own checks, which run
 # even when the command fails. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# make signoff signs off the five releases: release 1.0, its ECO release 1.1, release 1.1's threshold swaps
-# release 1.2, the 900 MHz grade release 1.3, and release 1.4, the grade with spare cells. The layouts and views
-# of all five are built first, in one make, since each ECO starts from the release before it, the grade reads
-# release 1.1's patched sources and release 1.0's floorplan, and release 1.4 starts from the grade's layout. The parts then run two at a time, each to its own verdict and own checks in a work
-# folder of its own, and make signoff fails if any part does. Each step prints its time.
+# make signoff signs off the six releases: release 1.0, its ECO release 1.1, release 1.1's threshold swaps
+# release 1.2, the 900 MHz grade release 1.3, release 1.4, the grade with spare cells, and its repair release
+# 1.5. The layouts and views of all six are built first, in one make, since each ECO starts from the release
+# before it, the grade reads release 1.1's patched sources, and the spares start from a final layout. The
+# parts then run two at a time, each to its own verdict and own checks in a work folder of its own, and make
+# signoff fails if any part does. Each step prints its time.
 # Two sign-off commands that each take every core ran the 47 GB machine out of memory when both reached their
 # extraction and timing sessions at once (run 14 in the release runs' record), so each part's command gets
 # PART_CORES cores: two parts then run at most twice that many tool sessions.
-SIGNOFF_PARTS := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_PARTS := 1.0 1.1 1.2 1.3 1.4 1.5
 PART_CORES ?= 4
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-layouts $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
 	@start=$$(date +%s); status=0; $(MAKE) signoff-layouts || status=1; \
-	  echo "make signoff: layouts and views of the five releases took $$(( $$(date +%s) - start )) s"; \
+	  echo "make signoff: layouts and views of the six releases took $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0
 	$(MAKE) -j2 -k $(addprefix signoff-part-,$(SIGNOFF_PARTS)) SIGNOFF_ARGS="-j $(PART_CORES) $(SIGNOFF_ARGS)"
 
 signoff-layouts: final views eco1 eco1-views eco2 eco2-views $(ECO2_FINAL)/gds_layers.txt g900-final g900-views \
-  $(G900_VIEWS)/ossa_simt_shift_pins.sdc g900-spare-views
+  $(G900_VIEWS)/ossa_simt_shift_pins.sdc g900-spare-views fix-spare-views
 
 $(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
 	@start=$$(date +%s); status=0; $(MAKE) signoff-$* CHECKS_OUT=build/checks/part_$* || status=1; \
@@ -273,12 +275,12 @@ signoff-1.0: final views
 # floorplan and scan targets against the placed layout and the flow's settings
 check: $(PLACE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) \
-	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def
+	  --keepout-from-core --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def
 
 # the same targets against the routed layout, with its signal wires kept out of the keep-out
 check-final: $(FINAL_DIR)/final.odb
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) \
-	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(FINAL_DIR)/final.def
+	  --keepout-from-core --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(FINAL_DIR)/final.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)

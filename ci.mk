@@ -6,7 +6,7 @@ CI_CONFIG := signoff/ossa_simt.toml
 
 CI_STEPS := model lane function eco1-function eco2-function g900-function gds-layers place equiv early floorplan \
   floorplan-die gating vt \
-  g900-place g900-spare-function docs constraint-pairs
+  g900-place g900-spare-function fix-model fix-function fix-place fix-floorplan docs constraint-pairs
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -58,6 +58,16 @@ ci-g900-function:
 ci-g900-spare-function:
 	$(MAKE) --no-print-directory eco1-sources
 	signoff run signoff/ossa_simt_900_spare.toml --only lock,design,bench --out $(CI_BUILD)/signoff_g900_spare_function
+
+# release 1.5's model and the committed cases, which its generator writes with the kernels of the workload run
+ci-fix-model:
+	$(MAKE) --no-print-directory fix-sources
+	python3 $(FIX_SRC)/model/gen_cases.py --check --out tests/cases
+
+# the sign-off command's function checks on release 1.5's patched RTL and bench, coverage and mutants included
+ci-fix-function:
+	$(MAKE) --no-print-directory fix-sources
+	signoff run $(FIX_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_fix_function
 
 # self-test of the layer-by-layer GDS comparison on two small files, a planted wire among them
 ci-gds-layers:
@@ -115,6 +125,15 @@ ci-vt: ci-place
 # the grade's synthesis and placement with its own constraints and settings, which stop as release 1.0's do
 ci-g900-place:
 	$(MAKE) --no-print-directory g900-place
+
+# release 1.5's synthesis and placement, which stop as release 1.0's do, and its floorplan and scan targets
+# with the keep-out measured from the die's edges
+ci-fix-place:
+	$(MAKE) --no-print-directory fix-place
+
+ci-fix-floorplan: ci-fix-place
+	python3 scripts/check_floorplan.py $(FIX_SETTINGS_ARGS) --outline-of-release --platform $(PLATFORM_DIR) \
+	  --floorplan $(FIX_BUILD)/floorplan/floorplan.def --placed $(FIX_BUILD)/place/placed.def
 
 # The apt package python3-docutils serves the system's Python, which PATH may put behind another python3, so
 # the docs step takes the first of the two that imports docutils.

@@ -3,8 +3,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# A build with settings of its own (the 900 MHz grade) names a second file, read over these.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
+# A build with settings of its own (the 900 MHz grade and its repair release) names more files, read over
+# these in order.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) { source $settings_file }
+}
 set platform $::env(PLATFORM_DIR)
 
 # options that only the installed place-and-route tool takes, from tools/
