@@ -74,3 +74,25 @@ signoff-1.5: fix-spare-views
 	  CHECKS_LAYOUT=$(FIX_SPARE_FINAL)/final.def CHECKS_SCAN_NETLIST=$(FIX_SPARE_VIEWS)/ossa_simt.v \
 	  CHECKS_SPEF=$(FIX_SPARE_VIEWS)/ossa_simt_tt.spef CHECKS_SPARES=$(FIX_SPARE_SETTINGS) || status=1; \
 	exit $$status
+
+# release 1.5's timing models and abstract against release 1.4's committed ones, for the integration notes
+# The pins must be equal; the obstructions differ where the keep-out opening moved, and their diff is kept.
+.PHONY: fix-views-diff fix-picture fix-census
+fix-views-diff: $(FIX_SPARE_VIEWS)/ossa_simt_ss.lib $(FIX_SPARE_VIEWS)/ossa_simt_ff.lib $(FIX_SPARE_VIEWS)/ossa_simt.lef \
+  scripts/liberty_diff.py scripts/lef_compare.py
+	for corner in ss ff; do python3 scripts/liberty_diff.py --at-reference views/g900_spare/ossa_simt_$$corner.lib \
+	  $(FIX_SPARE_VIEWS)/ossa_simt_$$corner.lib --output runs/fix_views_$$corner.txt || exit 1; done
+	python3 scripts/lef_compare.py views/g900_spare/ossa_simt.lef $(FIX_SPARE_VIEWS)/ossa_simt.lef \
+	  --output runs/fix_views_lef.txt || grep -q '; 0 differ in shape' runs/fix_views_lef.txt
+	diff <(sed 1d views/g900_spare/ossa_simt.lef) <(sed 1d $(FIX_SPARE_VIEWS)/ossa_simt.lef) \
+	  > runs/fix_views_lef_obstructions.txt || test $$? -eq 1
+
+# record of the release: the layout with its spares marked, and the cells by kind and flavour
+fix-picture: $(FIX_SPARE_FINAL)/fix.png
+
+$(FIX_SPARE_FINAL)/fix.png: $(FIX_SPARE_FINAL)/final.def scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py --def $< --platform $(PLATFORM_DIR) --changed-from $(FIX_FINAL)/final.def \
+	  --mark-label "spare cells" --output $@
+
+fix-census: $(FIX_SPARE_FINAL)/final.def
+	python3 scripts/cell_census.py $< --platform $(PLATFORM_DIR) | tee $(FIX_SPARE_FINAL)/census.txt
