@@ -29,6 +29,11 @@ The plan of release 1.4, spare cells added as an ECO on the grade's final layout
 requirements, the grade's records, its flow and scripts, and the sign-off command's notes. Its findings are
 S1 to S5, and the run record of release 1.4 covers each.
 
+Four faults of releases 1.0 to 1.4 were found after delivery at the block's ports and in its layout, each
+against a rule of the requirements or the interface. Release 1.5 mends them, and each has a bench test that
+fails on release 1.1's RTL or a check that fails on release 1.4's layout. They are F1 to F4, and the run record
+of release 1.5 covers each.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -294,3 +299,36 @@ S1 to S5, and the run record of release 1.4 covers each.
        count.
      - ``scripts/spare_check.py`` (worst reach by kind) in ``make signoff-1.4``, with the fault
        ``spare_cluster_removed``
+   * - F1
+     - With more than two completions waiting, the completion queue pushes the lowest-numbered waiting warp,
+       so completions decided 7 6 5 0 leave 7 6 0 5, and relaunching low-numbered warps can hold a
+       high-numbered warp's completion back without bound.
+     - serious
+     - Release 1.5 keeps an age matrix over the waiting completions and pushes the oldest; completions
+       decided in one cycle go in ascending warp number (interface, section Instructions and redirects).
+     - ``hazards_rate`` (completion order part, release 1.5's bench)
+   * - F2
+     - A capture honoured at the fourth ``ring_clk`` edge after a ring reset loads the snapshot from before the
+       reset, since the ring reset stops the counter handshake: the counters before a core reset inside the
+       ring reset, a snapshot 202 ring cycles old after a 200-cycle ring reset, or the power-up contents.
+     - serious
+     - Release 1.5's request is the inverted synchronized acknowledge at every edge, so the handshake runs
+       through the ring reset (specification, section Clocks, resets and modes).
+     - ``ring_reset`` (captures at the fourth edge at power-up, after a 200-cycle ring reset and after a ring
+       reset with a core reset inside, release 1.5's bench), and the four-state run
+   * - F3
+     - Kernels of the documented workload mix average more than 10 cycles per warp instruction: the waiver
+       of the destination-bank rule is earned while the lanes port is busy, so about four lane instructions
+       in ten issue into the bank that the previous one is writing, and their reads wait behind its writes.
+     - serious
+     - Release 1.5's waiver counts only cycles in which the rule alone holds the head back, and the
+       Throughput section names the two parameters that the figure is measured at.
+     - ``workload`` (twelve seeded kernels and the workload program, each at most 10, release 1.5's bench)
+   * - F4
+     - The keep-out is placed and checked from the core's edges, 2.16 um inside the die, so a strip of the
+       sensor's area holds cells, rails, straps and signal wires, and the check cannot see it.
+     - serious
+     - Release 1.5 places the keep-out from the die's edges (x = 89.70 to 104.70, y = 12.50 to 27.50 um), and
+       the floorplan check measures it there.
+     - the floorplan check in ``make signoff-1.5`` and CI's ``fix-floorplan``, with CI's ``floorplan-die``
+       failing on release 1.0's layout as it must

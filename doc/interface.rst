@@ -249,9 +249,10 @@ After delivering a BRA, SYNC or EXIT for a warp, the front end delivers nothing 
 redirect or a completion for it has transferred. The block answers each BRA and SYNC with exactly one redirect,
 and each EXIT with a redirect (when threads remain) or with the completion (when none remain). So at most one
 redirect or completion is outstanding for each warp, and the order of the two for one warp is never in
-question. Redirects and completions of different warps leave in the order in which they were decided. Each
-port keeps this order for itself: a completion does not wait for another warp's redirect, nor a redirect for a
-completion.
+question. Redirects and completions of different warps leave in the order in which they were decided, and
+completions decided in the same cycle in ascending warp number. Each port keeps this order for itself: a
+completion does not wait for another warp's redirect, nor a redirect for a completion. In releases 1.0 to 1.4
+the completions keep this order only while at most two wait, and the others leave in ascending warp number.
 
 A warp whose divergent branch would need more than eight stack entries stops. The block makes no push, sets
 the warp's error bit in the ring status, sends no redirect, and issues nothing more for the warp until the next
@@ -312,8 +313,9 @@ Core reset (``rst_n``), with the ring running
 
 Ring reset (``ring_rst_n``), with the core running
   The configuration register (warp enables) is cleared, so every warp is disabled after the reset reaches
-  ``clk`` through the synchronizers, and the ring side of the counter handshake is cleared. Running warps stay
-  resident and resume when they are enabled again. Nothing else in the core is affected. The ring shift
+  ``clk`` through the synchronizers. The counter handshake keeps running (in releases 1.0 to 1.4 its ring side
+  is cleared, and a capture at the fourth edge below loads the counters from before the reset). Running warps
+  stay resident and resume when they are enabled again. Nothing else in the core is affected. The ring shift
   register has no reset: shifts are honoured from the first ``ring_clk`` edge after ``ring_rst_n`` rises, and
   while the reset is held. Capture and update are ignored while the synchronized ring reset is asserted, and
   are honoured when sampled at the fourth ``ring_clk`` rising edge after ``ring_rst_n`` rises or later. An

@@ -417,9 +417,11 @@ down only in cycles in which the port dispatches, so a port delayed by a bank co
 instead of its first write. A lane instruction issues when at most two reserved cycles remain.
 
 The destination-bank rule holds until another lane instruction issues, also after the previous one has written
-its last row. Its waiver counts the cycles in which this rule applies to the head instruction once its
-registers are free, whether or not another resource also holds it, and the instruction may issue in the cycle
-after the 16th.
+its last row. Its waiver counts the cycles in which the rule alone holds the head instruction back: its
+registers are free, a collector unit is free, the lanes port's reservation allows it and the warp did not issue
+in the previous cycle. The instruction may issue in the cycle after the 16th such cycle. In releases 1.0 to
+1.4 the waiver also counts the cycles in which a busy lanes port or the lack of a free collector unit holds the
+instruction too, so under load most heads have earned it before the port is free.
 
 Among the warps whose head instruction can issue, the oldest is chosen: a warp's age is the time at which its
 current head instruction reached the head of its buffer, kept in an 8 x 8 age matrix. One instruction issues
@@ -439,10 +441,22 @@ so the two overlap. The sustained mixed workload must average at most 10 cycles 
 testbench measures ``cycles_per_instruction`` as the cycles from the first accepted instruction to the last
 completion, over the number of warp instructions accepted.
 
-The workload program keeps all eight warps busy for at least 4,000 warp instructions: about 40% FP32 (half of it
+The workload keeps all eight warps busy for at least 4,000 warp instructions: about 40% FP32 (half of it
 FFMA), 30% integer, 12% loads, 6% stores and 8% branches with SYNC, at least a quarter of the branches
 divergent, and load latencies of 24 to 64 cycles with returns out of order. Register numbers are allocated as
-a bank-aware compiler would, with two sources in one bank in one instruction of eight.
+a bank-aware compiler would, with two sources in one bank in one instruction of eight. The figure also depends
+on which threads the divergent branches split and on how often a source is the result of one of the warp's
+previous four instructions. The limit holds for any program so described, and release 1.5 is measured with
+divergent branches that split the odd threads from the even ones or threads 0 to 7 from the rest, and with
+one source in five taken from the previous four results.
+
+The testbench's workload run plays the workload program and twelve kernels drawn with fixed seeds, each
+one program on all eight warps with every thread active, and fails when any of them averages more than 10
+cycles per warp instruction. Its figure is the worst of them. The kernels put two sources in one bank more
+often than the description above (in about one instruction with two or three register sources in four), so
+they are harder than it asks. Release 1.5 gives 8.18 for the workload program and 8.83 to 9.25 for the
+kernels, and release 1.1's RTL 10.34 to 10.92 for the kernels (run record Release 1.5). The figure of
+releases 1.0 to 1.4 comes from the workload program alone, whose divergent regions split whole rows.
 
 Memories
 --------
@@ -475,8 +489,10 @@ two-flop synchronizers, one for each warp enable bit, and the error bits reach `
 counters reach the ring by a toggle handshake: the ring side toggles a request, the core side copies both
 counters into a snapshot register and toggles its acknowledge, and the ring side copies the snapshot when the
 synchronized acknowledge equals its request, then toggles again. The snapshot is stable whenever the ring side
-copies it. After a reset of either side alone the two toggles differ or agree, and in both cases the loop
-resumes within a few cycles.
+copies it. In release 1.5 the request is the inverted synchronized acknowledge at every ``ring_clk`` edge,
+which is the same toggle, so the ring reset does not stop the loop, and after a core reset the loop resumes
+within a few cycles. In releases 1.0 to 1.4 the ring reset held the request low, so no snapshot was taken
+during it, and the first capture honoured after it loaded the copy from before the reset.
 
 Each reset input passes through its own two-flop synchronizer (``reset_sync``) and then resets its domain's
 flops synchronously. No flop has an asynchronous reset. What each reset alone does, and what the first cycle

@@ -46,6 +46,30 @@ ossa_simt_900,setup_slack_ns,0.024782
 ossa_simt_900,synth_cells,54172
 ossa_simt_900,timed_endpoints,51566
 ossa_simt_900,wire_length_um,630479
+ossa_simt_900_fix,bench_cycles,635292
+ossa_simt_900_fix,bench_cycles_per_instruction,9.254
+ossa_simt_900_fix,bench_idle_from_ns,1757.52
+ossa_simt_900_fix,bench_idle_to_ns,3981.52
+ossa_simt_900_fix,bench_ls_cycles_per_row,1
+ossa_simt_900_fix,bench_partial_alt_from_ns,1754.18
+ossa_simt_900_fix,bench_partial_alt_to_ns,102265
+ossa_simt_900_fix,bench_partial_half_from_ns,1763.08
+ossa_simt_900_fix,bench_partial_half_to_ns,62359.3
+ossa_simt_900_fix,bench_workload_from_ns,1873.06
+ossa_simt_900_fix,bench_workload_to_ns,40762
+ossa_simt_900_fix,cell_area_um2,10180.6
+ossa_simt_900_fix,core_area_um2,37635.1
+ossa_simt_900_fix,die_area_um2,39366
+ossa_simt_900_fix,excepted_endpoints,592
+ossa_simt_900_fix,exceptions,19
+ossa_simt_900_fix,hold_slack_ns,0.009658
+ossa_simt_900_fix,max_delays_ns,1.111
+ossa_simt_900_fix,period_ns,1.111
+ossa_simt_900_fix,power_mw,52.6159
+ossa_simt_900_fix,setup_slack_ns,0.032355
+ossa_simt_900_fix,synth_cells,54677
+ossa_simt_900_fix,timed_endpoints,51678
+ossa_simt_900_fix,wire_length_um,638312
 ossa_simt_900_spare,bench_cycles,42947
 ossa_simt_900_spare,bench_cycles_per_instruction,9.586
 ossa_simt_900_spare,bench_idle_from_ns,1757.52
