@@ -62,8 +62,10 @@ Keep-out
 --------
 
 The block reserves an area of 15 x 15 um in its logic band for the core's thermal sensor and process monitor,
-centred 40% along the south edge of the core and 20 um inside it. The area holds no cell of the block and no
-wire of the block on M1 to M5. The block's signals cross it on M6 and M7, and its grid on M6 and above passes
+centred 40% along the south edge and 20 um inside it. In release 1.5 both distances count from the die's
+edges, so the area is x = 89.70 to 104.70, y = 12.50 to 27.50 um in block coordinates (section Release 1.5).
+Releases 1.0 to 1.4 count them from the core's edges, 2.16 um inside the die, which the table below gives. The
+area holds no cell of the block and no wire of the block on M1 to M5. The block's signals cross it on M6 and M7, and its grid on M6 and above passes
 over it.
 
 .. include:: integration_tables.rst
@@ -638,6 +640,56 @@ What changes for the chip:
   unclocked and every spare input is constant, so the spares add leakage alone.
 - A metal-only ECO that uses a spare flop joins its clock pin to a ``clk`` leaf net within 20 um; that flop is
   on no scan chain unless the ECO stitches it (run record Release 1.4, section Plan).
+
+Release 1.5
+-----------
+
+Release 1.5 is the repair release of release 1.4: the same ports and function, with the completion order, the
+counter snapshot after a ring reset, the throughput of the workload mix and the keep-out's place mended. It was
+laid out again from synthesis as the 900 MHz grade on release 1.0's outline and pins, and release 1.4's spare
+stage added 87 clusters on its final layout. ``make fix-spare-views`` builds its views under
+``build/fix_spare/views``, and the committed LEF, Liberty and SDC files are in ``views/fix``. The figures below
+are those of its sign-off run r1 and of ``make fix-views-diff`` against release 1.4's committed views.
+
+What stays as it was: the outline, every pin's shape, layer, use and place and the pin order on each edge (the
+abstract's 616 pins are equal to release 1.4's, ``runs/fix_views_lef.txt``), the power grid's pins, the
+macros' places, the clock pins and the reset sequence. The SDC views are the grade's constraints.
+
+What changes for the chip:
+
+.. list-table:: Keep-out of release 1.5
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - Size
+     - 15.00 x 15.00 um
+   * - Die coordinates
+     - x 89.700 to 104.700, y 12.500 to 27.500 (centre 97.20, 20.00)
+   * - Core coordinates
+     - x 87.540 to 102.540, y 10.340 to 25.340
+   * - Routing blockages of the block
+     - M1, M2, M3, M4, M5
+   * - Layers that the LEF obstructs over it
+     - M6, M7, M8, M9
+
+- The keep-out: the LEF's opening on M1 to M5 moves from x = 90.132 to 105.132, y = 14.660 to 29.660 um to the
+  place above (``runs/fix_views_lef_obstructions.txt``), and the GDS holds no cell, rail, strap or signal
+  wire of the block there.
+- Every timing arc, since the block was laid out again. Read at 20 ps of input and clock slew and each port's
+  load, 99 of the 162 port groups move beyond 1% and 0.5 ps at SS and 96 at FF (``runs/fix_views_ss.txt``,
+  ``runs/fix_views_ff.txt``). The largest moves are the clock to output delays of ``fe_done_valid`` and
+  ``fe_done_warp`` at SS, from 492 and 517 ps to 607 and 633 ps; the sign-off run meets every output budget.
+  ``clk``'s insertion delay at SS falls from 363 to 340 ps in the model, and the SS model's minimum period of
+  ``clk`` is 1,078.9 ps (release 1.4: 1,086.0 ps). The minimum period of ``ring_clk`` rises from 683 to
+  1,183 ps, far under its 10 ns. The models' area is 21,417.498 um2 (release 1.4: 21,482.510 um2).
+- Inside the block, setup is +32.4 ps at SS (release 1.4: +25.3 ps) and hold +9.7 ps at FF (+12.0 ps), so
+  2.3 ps less of the hold margin that the shader core's clock tree may take. Power is 52.62 mW, leakage at TT
+  1.2607 mW (1.2558 mW) and the static drop 2.57%.
+- At the ports: completions decided in one cycle leave in ascending warp number and later ones in the order
+  of decision, and a ring capture from the fourth edge after a ring reset loads a snapshot at most five ring
+  cycles old (Ossa-SIMT interface). The neighbours' rules do not change.
 
 Estimates
 ---------

@@ -1,6 +1,48 @@
 Ossa-SIMT release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 is the repair release of release 1.4, the 900 MHz grade with spares. It mends four faults that
+releases 1.0 to 1.4 share. Completions of different warps now leave in the order in which they were decided
+however many wait (an age matrix over the waiting completions in the branch unit), the counter handshake runs
+through a ring reset so that a capture at the fourth ``ring_clk`` edge after it loads a snapshot at most five
+ring cycles old, the waiver of the destination-bank rule counts only the cycles in which the rule alone holds
+an instruction back, and the keep-out is placed and checked from the die's edges, at x = 89.70 to 104.70,
+y = 12.50 to 27.50 um. The RTL, bench and model changes are patches applied after release 1.1's, and the block
+was laid out again from synthesis on release 1.0's outline and pins, with 87 spare clusters added on its final
+layout as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, bench and model patches, design file, make rules
+     - ``fix/rtl.patch``, ``fix/tb.patch``, ``fix/model.patch``, ``fix/design.json``, ``fix/fix.mk``
+       (``make fix-final``, ``make fix-spare``, ``make fix-spare-views``)
+   * - Settings
+     - ``flow/g900_fix_settings.tcl`` (keep-out from the die), ``flow/g900_fix_spare_settings.tcl``
+   * - Workload kernels of the bench
+     - ``tests/cases/workload_01`` to ``workload_12``, written by the patched model
+   * - Sign-off configuration
+     - ``signoff/ossa_simt_900_fix.toml``; review rows F1 to F4 in ``doc/design_review.rst``
+   * - Hand-off views: LEF, Liberty at SS and FF, SDC of each mode (built: GDS, netlist, SPEF)
+     - ``views/fix`` (``make fix-spare-views-commit``); against release 1.4's in ``runs/fix_views_ss.txt``,
+       ``runs/fix_views_ff.txt``, ``runs/fix_views_lef.txt`` and ``runs/fix_views_lef_obstructions.txt``
+       (``make fix-views-diff``)
+   * - Run record
+     - ``runs/repair.rst``, ``runs/release.rst``
+
+The sign-off run (``make signoff-1.5 SIGNOFF_ARGS=--record``, run r1) ends in SIGNOFF PASS with 31 checks, goals
+7 of 7, faults 13 of 13 and nothing pending, and the project's own checks pass. Setup is +32.4 ps at SS, hold
++9.7 ps at FF, leakage at TT 1.2607 mW, power 52.62 mW and the static drop 2.57%; the SS model gives ``clk`` a
+minimum period of 1,078.9 ps. The workload run's worst kernel averages 9.25 cycles per warp instruction (release
+1.1's RTL: 10.92). For chip integration the GDS and the timing models change, the LEF's pins are equal and its
+keep-out opening moves (integration notes, section Release 1.5).
+
 Release 1.4
 -----------
 

@@ -222,3 +222,74 @@ Layout
      - ``make fix-spare``: the spare plan stops at 87 clusters against release 1.4's planned 83 (61 on the
        grid, 26 added where a logic cell was out of reach), which ``flow/g900_fix_spare_settings.tcl`` then
        records. 1,218 spare and tie cells; worst reach 19.87 um (the tie-low cell), every kind within 20 um.
+
+Sign-off
+--------
+
+``make signoff-1.5 SIGNOFF_ARGS="--record -j 8"`` (run r1) ran the command with
+``signoff/ossa_simt_900_fix.toml`` on the layout of run f1 and then the project's own checks::
+
+  PASS  slack        36 of 36 items passed, 294 s
+  PASS  frozen       16 of 16 items passed, 231 s
+  PASS  gatesim      24 of 24 items passed, 1456 s
+  PASS  mutants      2 of 2 items passed, 1709 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 46 s
+  SIGNOFF PASS ossa_simt_900_fix: 31 passed; not applicable: antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4 (run s1)
+     - Release 1.5 (run r1)
+     - Limit or goal
+   * - Setup slack at SS, TT, FF (``func``)
+     - +25.3, +137.7, +186.6 ps
+     - +32.4, +149.5, +197.0 ps
+     - >= +10 ps
+   * - Hold slack at SS, TT, FF
+     - +30.7, +18.2, +12.0 ps
+     - +29.0, +16.6, +9.7 ps
+     - >= 0
+   * - Leakage at TT, total power
+     - 1.2558 mW, 53.50 mW
+     - 1.2607 mW, 52.62 mW
+     - <= 1.2794 mW, <= 54.9 mW
+   * - Static IR drop (VDD)
+     - 2.58%
+     - 2.57%
+     - <= 3%
+   * - ``clk`` insertion at SS, skew
+     - 
+     - 333.3 ps, 28.7 ps
+     - 
+   * - Cells synthesized, in the layout (spare and tie)
+     - 54,172, 65,714 (1,162)
+     - 54,677, 65,642 (1,218)
+     - 
+   * - Worst kernel of the workload run
+     - 9.59 (workload program only)
+     - 9.254
+     - <= 10
+   * - Minimum period of ``clk`` in the SS model
+     - 1,086.0 ps
+     - 1,078.9 ps
+     - <= 1,111 ps
+
+The frozen check holds the spare stage to run f1's final layout: no cell removed, moved or resized, and its
+``cells_added`` figure is 1,131 against 1,218 new cells in the DEF, 87 fewer, one kind a cluster, as in
+release 1.4. The own floorplan check, measured from the die, passes 150 items on the final layout, among them
+the keep-out's blockages, no cell and no wire on M1 to M5 in it, and the 6 um pin channel of the stack macro.
+The mutant check passed its bars with two survivors (``busy_seen[3]`` held at one, and ``lanes_free`` left out
+of a lane instruction's issue condition); the bench gained a test for each, which catches it, after run r1
+had built its bench. A bench-only ``--record`` run with the final bench gave the same figures.
+
+The project's own checks then passed on the layout: the floorplan check (150 items, keep-out from the die),
+the SS model's minimum period of ``clk`` (1,078.9 ps against 1,111 ps), gating (99.62% of flops, the 87 spare
+flops counted apart), SLVT share (6.71%), the power ratios on the workload program's window (idle 0.051,
+partial loads 0.332 and 0.298), the scan shift through all 17 chains (805 bits), the four-state run (2,065
+cycles, no unknown control output, both resets) and the spare check (87 clusters of 14 cells, every kind
+within 20 um). The whole target took about 63 minutes beside the bench runs of the survivor tests and the
+release run.

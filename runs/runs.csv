@@ -68,3 +68,5 @@ spare-q1,25d50f9+ 2026-12-21,release 1.3 layout rebuilt: sign-off slack and powe
 ci-17,0b56455 clean clone 2026-12-21,make ci: 17 passed 0 failed (1242 s),,,,,,
 spare-s1r,0b56455 2026-12-21,release 1.4: release run (full with faults) PASS; 32 checks; faults 14 of 14; record 26 of 26,0.025,0.000,0.012,0,0,10246
 run-16,0b56455 clean clone 2026-12-21,make signoff (five releases) partial: layouts 2342 s; release 1.0 part PASS 6208 s; release 1.1 part PASS 7108 s; parts 1.2 to 1.4 not ended when recorded,,,,,,
+fix-f1,e089ed9+ 2026-12-22,release 1.5: synthesis to final layout (flow's own timing) and 87 spare clusters,0.032,0.000,0.012,0,0,10181
+fix-r1,ccccedf+ 2026-12-22,release 1.5: sign-off (full) PASS with --record; 31 checks; goals 7 of 7; faults 13 of 13,0.032,0.000,0.010,0,0,10181
