@@ -96,3 +96,9 @@ $(FIX_SPARE_FINAL)/fix.png: $(FIX_SPARE_FINAL)/final.def scripts/floorplan_pictu
 
 fix-census: $(FIX_SPARE_FINAL)/final.def
 	python3 scripts/cell_census.py $< --platform $(PLATFORM_DIR) | tee $(FIX_SPARE_FINAL)/census.txt
+
+# release 1.5's views read back and timed as release 1.4's are
+$(eval $(call readback_rules,fix-views-check,$(FIX_SPARE_VIEWS)))
+$(eval $(call views_timing_rules,fix-views-timing,$(FIX_SPARE_VIEWS)))
+fix-views-check fix-views-timing: KIT_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+fix-views-check fix-views-timing: READBACK_ENV += SPARE_PREFIX=$(SPARE_PREFIX)

@@ -444,3 +444,30 @@ unclocked register pins.
 ``make ci`` on a clean clone of 0b56455 (``.ci/run`` with an empty home) passed 17 steps and failed none in
 1,242 s, beside runs s1r and 16.
 
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 63920a4: the repair release of the 900 MHz grade with its spares (run record Release 1.5),
+its layout signed off in run r1, its figures recorded in ``runs/signoff.csv``, and its views in ``views/fix``.
+
+``make ci`` on a clean clone of 689859b (``.ci/run`` with an empty home, the packages installed) passed 22 steps
+and failed none, among them the function checks of release 1.5 with coverage and mutants (195 s), its
+synthesis and placement (59 s), its floorplan check measured from the die (6 s), and ``floorplan-die``, in
+which the die-based check fails on release 1.0's placement on the keep-out items alone, as it must.
+
+``make fix-views-check fix-views-timing`` read release 1.5's views back in the working tree, one mode or mode
+and corner a session:
+
+.. code-block:: text
+
+   timer func: READBACK PASS: build/fix_spare/views
+   timer shift: READBACK PASS: build/fix_spare/views
+   layout func: READBACK PASS: build/fix_spare/views
+   layout shift: READBACK PASS: build/fix_spare/views
+   func ss: readback: SDC func at ss: worst setup slack 32.2 ps, worst hold slack 29.2 ps
+   func ff: readback: SDC func at ff: worst setup slack 203.9 ps, worst hold slack 11.9 ps
+   shift ss: readback: SDC shift at ss: worst setup slack 631.3 ps, worst hold slack 29.2 ps
+   shift ff: readback: SDC shift at ff: worst setup slack 847.5 ps, worst hold slack 11.9 ps
+
+Every mode and corner has 0 unconstrained endpoints.
