@@ -283,8 +283,14 @@ The frozen check holds the spare stage to run f1's final layout: no cell removed
 release 1.4. The own floorplan check, measured from the die, passes 150 items on the final layout, among them
 the keep-out's blockages, no cell and no wire on M1 to M5 in it, and the 6 um pin channel of the stack macro.
 The mutant check passed its bars with two survivors (``busy_seen[3]`` held at one, and ``lanes_free`` left out
-of a lane instruction's issue condition); the bench gained a test for each, which catches it, after run r1
-had built its bench. A bench-only ``--record`` run with the final bench gave the same figures.
+of a lane instruction's issue condition). After run r1 had built its bench, the bench gained a test for each:
+a landed round for every warp in the completion order part of ``hazards_rate``, and a lanes-port part in the
+``idle`` run on warps 0 to 2. The release run's draw (run rr1, below) then left the reservation left out of
+another warp's term alive, and the lanes-port part now runs on all eight warps, which catches it for warps 1,
+4 and 7 (``conflict_stalls`` rises from 0 to 7, 4 and 1); warp 0's instruction issues first, so the part
+cannot show the rule for warp 0. ``signoff run --only lock,design,bench,coverage,mutants`` with the final
+bench passed with no survivor, ``--only gatesim`` passed 24 of 24 items on the synthesized and final
+netlists, and a bench-only ``--record`` run gave the same figures as run r1.
 
 The project's own checks then passed on the layout: the floorplan check (150 items, keep-out from the die),
 the SS model's minimum period of ``clk`` (1,078.9 ps against 1,111 ps), gating (99.62% of flops, the 87 spare
