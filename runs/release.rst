@@ -452,7 +452,7 @@ Release 1.5 is commit 63920a4: the repair release of the 900 MHz grade with its 
 its layout signed off in run r1, its figures recorded in ``runs/signoff.csv``, and its views in ``views/fix``.
 
 The release run ``signoff run signoff/ossa_simt_900_fix.toml --release -j 4`` (run rr1) started on the layout
-of run f1 with the bench of commit f0496b8 and its first survivor tests, beside run r1's own checks, CI and
+of run f1 with the bench of commit c20458a, beside run r1's own checks, CI and
 run 17. When this record was written it had passed every check it had reached, with the layout's figures
 equal to run r1's::
 
