@@ -474,6 +474,9 @@ release 1.5's synthesis, layout, spares and views from committed files, then the
 record was written its layout and views were built and its sign-off command had passed every check it had
 reached (equivalence, LVS, slack, corners, RTL and bench among them); its verdict is not recorded here.
 
+``make ci`` on a clean clone of 4463899, the bench with the lanes-port part on eight warps, passed 22 steps and
+failed none in 1,051 s of steps, beside runs rr1 and 17.
+
 ``make ci`` on a clean clone of 689859b (``.ci/run`` with an empty home, the packages installed) passed 22 steps
 and failed none, among them the function checks of release 1.5 with coverage and mutants (195 s), its
 synthesis and placement (59 s), its floorplan check measured from the die (6 s), and ``floorplan-die``, in

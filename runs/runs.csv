@@ -73,3 +73,4 @@ fix-r1,ccccedf+ 2026-12-22,release 1.5: sign-off (full) PASS with --record; 31 c
 ci-22,689859b clean clone 2026-12-22,make ci: 22 passed 0 failed,,,,,,
 fix-rr1,c20458a+ 2026-12-22,release 1.5: release run (full with faults) on run f1's layout; every check reached passed (survivor lanes_free in one warp's term); faults running when recorded,0.032,0.000,0.010,0,0,10181
 run-17,63920a4 clean clone 2026-12-22,make signoff-1.5 from a clean clone: layout and views built; sign-off checks reached all passed; verdict not recorded,,,,,,
+ci-22b,4463899 clean clone 2026-12-22,make ci: 22 passed 0 failed (1051 s of steps),,,,,,
