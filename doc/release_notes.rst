@@ -41,7 +41,9 @@ The sign-off run (``make signoff-1.5 SIGNOFF_ARGS=--record``, run r1) ends in SI
 +9.7 ps at FF, leakage at TT 1.2607 mW, power 52.62 mW and the static drop 2.57%; the SS model gives ``clk`` a
 minimum period of 1,078.9 ps. The workload run's worst kernel averages 9.25 cycles per warp instruction (release
 1.1's RTL: 10.92). For chip integration the GDS and the timing models change, the LEF's pins are equal and its
-keep-out opening moves (integration notes, section Release 1.5).
+keep-out opening moves (integration notes, section Release 1.5). The release run (``signoff run
+signoff/ossa_simt_900_fix.toml --release``, run rr1) ends in SIGNOFF PASS with 32 checks, faults 14 of 14 and the
+recorded figures met.
 
 Release 1.4
 -----------

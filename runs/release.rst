@@ -451,23 +451,18 @@ Release 1.5
 Release 1.5 is commit 63920a4: the repair release of the 900 MHz grade with its spares (run record Release 1.5),
 its layout signed off in run r1, its figures recorded in ``runs/signoff.csv``, and its views in ``views/fix``.
 
-The release run ``signoff run signoff/ossa_simt_900_fix.toml --release -j 4`` (run rr1) started on the layout
-of run f1 with the bench of commit c20458a, beside run r1's own checks, CI and
-run 17. When this record was written it had passed every check it had reached, with the layout's figures
-equal to run r1's::
+The release run ``signoff run signoff/ossa_simt_900_fix.toml --release -j 4`` (run rr1) ran on the layout of
+run f1 with the bench of commit c20458a, beside run r1's own checks, CI and run 17, and ended in SIGNOFF PASS
+with 32 checks (antenna and levels not applicable), goals 7 of 7, faults 14 of 14 and record 26 of 26, its
+figures equal to run r1's (``runs/fix_signoff_rr1.txt``). Its mutant draw left one survivor::
 
-  PASS  slack        36 of 36 items passed, 654 s
-  PASS  gatesim      24 of 24 items passed, 3035 s
-  PASS  drc          3 of 3 items passed, 3121 s
   PASS  mutants      2 of 2 items passed, 3222 s
           note: survivor 99 (control): warp_scheduler.sv:475: u_scheduler.lanes_free stuck at 1 in
           'head[w].lane & cu_free & lanes_free', in the logic of u_scheduler.ready
-  PASS  goals        7 of 7 items passed, 0 s
 
-and was running its faults check, whose release-only fault repeats the gate-level power runs. Its verdict
-and the record check are not recorded here. The survivor lies in one warp's term, which the lanes-port part
-of the ``idle`` run on warps 0 to 2 did not reach; the part now runs on all eight warps (run record Release
-1.5, section Sign-off).
+The survivor lies in one warp's term, which the lanes-port part of the ``idle`` run on warps 0 to 2 did not
+reach; the part now runs on all eight warps, and the function and gate-level checks were run again with that
+bench (run record Release 1.5, section Sign-off).
 
 A clean clone of 63920a4 ran ``make signoff-1.5`` with an empty home (run 17): release 1.1's patched sources,
 release 1.5's synthesis, layout, spares and views from committed files, then the sign-off command. When this

@@ -71,6 +71,6 @@ run-16,0b56455 clean clone 2026-12-21,make signoff (five releases) partial: layo
 fix-f1,e089ed9+ 2026-12-22,release 1.5: synthesis to final layout (flow's own timing) and 87 spare clusters,0.032,0.000,0.012,0,0,10181
 fix-r1,ccccedf+ 2026-12-22,release 1.5: sign-off (full) PASS with --record; 31 checks; goals 7 of 7; faults 13 of 13,0.032,0.000,0.010,0,0,10181
 ci-22,689859b clean clone 2026-12-22,make ci: 22 passed 0 failed,,,,,,
-fix-rr1,c20458a+ 2026-12-22,release 1.5: release run (full with faults) on run f1's layout; every check reached passed (survivor lanes_free in one warp's term); faults running when recorded,0.032,0.000,0.010,0,0,10181
 run-17,63920a4 clean clone 2026-12-22,make signoff-1.5 from a clean clone: layout and views built; sign-off checks reached all passed; verdict not recorded,,,,,,
 ci-22b,4463899 clean clone 2026-12-22,make ci: 22 passed 0 failed (1051 s of steps),,,,,,
+fix-rr1,c20458a+ 2026-12-22,release 1.5: release run (full with faults) PASS; 32 checks; faults 14 of 14; record 26 of 26,0.032,0.000,0.010,0,0,10181
