@@ -323,11 +323,15 @@ instruction of full rows at the earliest, and exactly then if nothing else holds
 Rows with no active thread are neither read, dispatched, requested nor written. A row whose four threads are
 all active is a full row, one with some active is a partial row.
 
-A completion waits only for the warp's own work. Once the EXIT that leaves no stack entry has been carried
-out, ``fe_done_valid`` rises at the second rising edge of ``clk`` after the transfer of the warp's last
-request row and at the third after the write of its last load row, or at the first after the EXIT itself
-when that comes last. Only an earlier completion that still waits in the completion queue can delay it
-further.
+A completion waits for the warp's own work. Once the EXIT that leaves no stack entry has been carried out,
+``fe_done_valid`` rises at the second rising edge of ``clk`` after the transfer of the warp's last request row
+and at the third after the write of its last load row, or at the first after the EXIT itself when that comes
+last. It rises one edge later if, in the cycle that ends two edges before that one (the cycle of that
+transfer, the cycle after that write, or the cycle before the last cycle of the EXIT), another warp's load
+takes a load-table entry that still names this warp, and one edge more for each cycle straight after in which
+a further such load takes another such entry. An entry names the warp of its previous load until the edge
+after it is taken, and an unknown warp until its first load after power-up. Beyond these, only an earlier
+completion that still waits in the completion queue can delay it.
 
 Operand collection
 ~~~~~~~~~~~~~~~~~~
@@ -408,7 +412,7 @@ The head instruction of a warp issues when all of these hold:
   (the scheduler keeps the lanes port's reservation, counting one cycle for each full row and two for each
   partial row of the instructions already issued);
 * for a lane operation, none of its source registers lies in the destination bank of the previous lane
-  instruction, unless the instruction has waited 16 cycles at the head of its buffer;
+  instruction, unless its waiver (below) has freed it;
 * for SYNC and EXIT, the branch unit can take it;
 * the warp did not issue in the previous cycle.
 
